@@ -1,0 +1,27 @@
+# Ecossaise-SCE slice partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 40000                       # ceiling: twice the partition's estimate of 20,000
+
+[limits]
+ir_drop_pct = 0.5                   # the partition's share of the 3% static IR limit
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw = { fakeram7_256x32 = 3.0 }
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
