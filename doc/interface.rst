@@ -152,7 +152,11 @@ header, and the entries follow, four to a beat.
 
 Entry j (0 to count-1) stands in beat 1 + j/4, bits 64*(j%4)+63 to 64*(j%4). The
 packet has exactly 1 + ceil(count/4) beats, and ingest_tlast is high on its last
-beat and on no other. Unused entry positions in the last beat are ignored.
+beat and on no other. Unused entry positions in the last beat are ignored. The
+decoder sizes the packet from the count field alone, whatever its value (a count
+of 0 is a header alone, a count of 17 takes six beats), and only checks
+ingest_tlast and ingest_tuser on the way: a beat inside the packet with either
+wrong is still taken as a packet beat, and the batch is rejected.
 
 Program entry
 ~~~~~~~~~~~~~
@@ -291,8 +295,8 @@ slot[3] picks the macro and slot[2:0] the vector. Bit r of a slot belongs to row
 r. Each slot also has a constant tag, cleared by reset. A pass that writes a slot
 clears its tag, and a skipped chain sets its output slot's tag to all zeros or all
 ones (see `Passes`_). Reading a tagged slot returns the constant, whatever the
-macro holds. Reading a slot that nothing has written since reset gives an
-unspecified vector.
+macro holds. Reading a slot that nothing has written since the last reset gives
+an unspecified vector.
 
 Config checks
 ~~~~~~~~~~~~~
@@ -309,20 +313,22 @@ The config decoder rejects the batch when any of these holds:
    * - 2
      - count is 0 or more than 16
    * - 3
-     - ingest_tlast is high before the last beat, or low on it
+     - ingest_tlast is high before the last beat, or low on it, or a beat of the
+       packet has ingest_tuser = 0
    * - 4
      - an entry uses a reserved op or act = 3
    * - 5
      - the program has a second output expression: more than one projection entry
-       with branch = 0, a projection entry with branch = 1 that does not follow a
-       projection entry with branch = 0, or more than one with branch = 1
+       with branch = 0, a projection entry with branch = 1 whose previous
+       projection entry (not necessarily the entry before it) does not have
+       branch = 0, or more than one with branch = 1
    * - 6
      - a pass would read and write one macro: a filter entry whose out[3] equals
        sel[3] (act not 0) or pred[3] (PRED, NPRED); or any entry whose sel and
        pred slots, both read, lie in different macros
    * - 7
      - a load beat of the batch has ingest_tuser = 1, or ingest_tlast differs from
-       (beat == 1023)
+       (beat == 1023); load beats are counted by position all the same
 
 A projection entry reads ``pred`` only for SEL; a filter entry reads ``pred`` only
 for PRED and NPRED; every entry reads ``sel`` when act is 1 or 2.
@@ -360,7 +366,9 @@ all zeros, or act 2 and the vector is all ones, the rest of the chain is skipped
 every entry up to and including the next one with chain_end = 1 is passed over
 without running, and that entry's ``out`` slot is tagged constant with the
 vector's value. A program whose chain has no entry with chain_end = 1 ends its
-chain at the last entry.
+chain at the last entry. A projection entry inside the skipped range is passed
+over as well, and if the range ends on a projection entry no slot is tagged; a
+compiler never emits either, and the bench does not test them.
 
 A projection pass writes the value of each active row into the partial outputs
 and leaves the selection store as it is. The two branches of a CASE are two
