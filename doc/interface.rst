@@ -525,6 +525,14 @@ issues, plus the reads of the rows entering, are at most two for each bank. The
 first pass_valid of a pass comes at least one cycle before its first row, and the
 next one only after the last result of the pass.
 
+The slice's root clock gate takes its enable through two registers, so
+slice_clk_en must be high at the port at least two cycles before any
+load_valid, pass_valid or idx_valid, and stay high until the last result of the
+slice has left res. After rst_n rises at the port, the slice takes inputs from
+the second cycle on, and for two cycles after rst_n falls res may still carry
+results, which the merge unit ignores because its own reset has cleared the
+pass.
+
 sce_merge
 ~~~~~~~~~
 
