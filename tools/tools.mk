@@ -1,0 +1,16 @@
+# SYNTHESIS
+SYNTH_EXE := /usr/local/bin/gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= high
+SYNTH_THREADS ?= 2
+SYNTHESIZE = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+# The open flow's make files run this in place of openroad.
+PNR_EXE := /usr/local/bin/laypnr
+PNR_THREADS ?= 4
+PNR_RUN = $(PNR_EXE) -exit -no_init -no_splash -threads $(PNR_THREADS)
+
+# VERSIONS
+# Part of every stage's input stamp, so that a new tool release reruns the flow.
+TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1 | head -1; $(PNR_EXE) -version 2>&1 | head -1)
