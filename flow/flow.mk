@@ -1,0 +1,115 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build
+FLOW_PARTITIONS := sce_slice sce_merge
+
+# LIBRARIES
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS := LVT RVT SLVT
+SYNTH_LIBERTY := $(foreach vt,$(SYNTH_VTS), \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
+
+# DFFHQx4 has no scan twin. Synthesis also keeps off the scan flops and clock gates, which only the
+# scan swap and the RTL's own wrappers place.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*
+
+# RTL
+sce_slice_RTL ?= rtl/sce_pkg.sv rtl/sce_clock_gate.sv rtl/sce_sram_256x32.sv $(sort $(wildcard rtl/sce_slice*.sv))
+sce_merge_RTL ?= rtl/sce_pkg.sv rtl/sce_clock_gate.sv rtl/sce_sram_256x32.sv $(sort $(wildcard rtl/sce_merge*.sv))
+
+# The write-slot arbiter keeps its boundary for the room reserved around it and for the B0 change.
+sce_slice_KEEP :=
+sce_merge_KEEP := sce_merge_write_arbiter
+
+FLOOR_PLAN_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc
+PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc
+
+STAGE_HOOKS := flow/scan_swap.tcl flow/pdn.tcl flow/check_constraints.tcl flow/check_macros.tcl flow/check_supply.tcl flow/stamp.sh
+REPORT_SCRIPTS := flow/cell_counts.tcl flow/report_place.tcl flow/check_constraints.tcl flow/check_supply.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# PARTITION FLOW
+# Each stage has a stamp of its inputs' content, and its result depends on that stamp alone.
+define partition_flow
+$(1)_DIR := $(BUILD_DIR)/$(1)
+$(1)_RESULTS := $$($(1)_DIR)/results/asap7/$(1)/base
+$(1)_FLOW_FILES := flow/flow.mk flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(STAGE_HOOKS) tools/tools.mk
+$(1)_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $$($(1)_DIR)) \
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+$$($(1)_DIR)/stamps/synth.sha: FORCE
+	@flow/stamp.sh $$@ "$(TOOL_VERSIONS) $(SYNTH_EFFORT) $$($(1)_KEEP)" $$($(1)_RTL) constraints/$(1).sdc $(SYNTH_SCRIPT) $(SYNTH_LIBERTY)
+
+$$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/stamps/synth.sha
+	@mkdir -p $$(@D)
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=constraints/$(1).sdc SYNTH_KEEP_MODULES="$$($(1)_KEEP)" \
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=/opt/signoff \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTHESIZE) > $$(@D)/synth.log 2>&1 || (tail -30 $$(@D)/synth.log; exit 1)
+
+$$($(1)_DIR)/stamps/netlist.sha: $$($(1)_DIR)/synth/$(1).v FORCE
+	@flow/stamp.sh $$@ "$(TOOL_VERSIONS)" $$< constraints/$(1).sdc $$($(1)_FLOW_FILES)
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_DIR)/stamps/netlist.sha
+	@mkdir -p $$(@D)
+	cp $$($(1)_DIR)/synth/$(1).v $$(@D)/1_2_yosys.v
+	cp constraints/$(1).sdc $$(@D)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+
+$$($(1)_DIR)/stamps/floorplan.sha: $$($(1)_RESULTS)/1_synth.odb FORCE
+	@flow/stamp.sh $$@ "$(TOOL_VERSIONS)" $$< $$($(1)_FLOW_FILES)
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan.sha
+	for step in $(FLOOR_PLAN_STEPS); do $$($(1)_ORFS) do-$$$$step || exit 1; done
+
+$$($(1)_DIR)/stamps/place.sha: $$($(1)_RESULTS)/2_floorplan.odb FORCE
+	@flow/stamp.sh $$@ "$(TOOL_VERSIONS)" $$< $$($(1)_FLOW_FILES)
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/place.sha
+	for step in $(PLACE_STEPS); do $$($(1)_ORFS) do-$$$$step || exit 1; done
+
+$$($(1)_DIR)/stamps/synth_report.sha: $$($(1)_RESULTS)/1_synth.odb FORCE
+	@flow/stamp.sh $$@ "$(TOOL_VERSIONS)" $$< flow/cell_counts.tcl
+
+$$($(1)_DIR)/stamps/place_report.sha: $$($(1)_RESULTS)/3_place.odb FORCE
+	@flow/stamp.sh $$@ "$(TOOL_VERSIONS)" $$< constraints/$(1).sdc $(REPORT_SCRIPTS)
+
+$$($(1)_DIR)/reports/synth_cells.csv: $$($(1)_DIR)/stamps/synth_report.sha
+	@mkdir -p $$(@D)
+	ODB=$$($(1)_RESULTS)/1_synth.odb LEVEL=$(1) STAGE=synth $(PNR_RUN) flow/cell_counts.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+	grep '^count,' $$@.log | cut -d, -f2- > $$@
+
+$$($(1)_DIR)/reports/place_cells.csv: $$($(1)_DIR)/stamps/place_report.sha
+	@mkdir -p $$(@D)
+	ODB=$$($(1)_RESULTS)/3_place.odb LEVEL=$(1) STAGE=place $(PNR_RUN) flow/cell_counts.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+	grep '^count,' $$@.log | cut -d, -f2- > $$@
+
+$$($(1)_DIR)/reports/place.txt: $$($(1)_DIR)/stamps/place_report.sha
+	@mkdir -p $$(@D)
+	ODB=$$($(1)_RESULTS)/3_place.odb SDC=constraints/$(1).sdc LIBERTY="$(SYNTH_LIBERTY)" LEVEL=$(1) DEF=$$($(1)_DIR)/reports/3_place.def \
+	RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	$(PNR_RUN) flow/report_place.tcl > $$@.log 2>&1 || (tail -40 $$@.log; exit 1)
+	mv $$@.log $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+$(1)-synth: $$($(1)_DIR)/reports/synth_cells.csv
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-place: $$($(1)_DIR)/reports/place.txt $$($(1)_DIR)/reports/synth_cells.csv $$($(1)_DIR)/reports/place_cells.csv
+endef
+
+$(foreach partition,$(FLOW_PARTITIONS),$(eval $(call partition_flow,$(partition))))
+
+# CI
+# The slice through placement, with the checks that the stage hooks make.
+.PHONY: ci-slice-place
+ci-slice-place: sce_slice-place

@@ -1,0 +1,43 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+
+export DESIGN_NAME = sce_merge
+export DESIGN_NICKNAME = sce_merge
+export PLATFORM = asap7
+
+# LIBRARIES
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SDC_FILE = $(PROJECT_DIR)/constraints/sce_merge.sdc
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/sce_merge/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/check_constraints.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/sce_merge/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/sce_merge/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/check_macros.tcl
+export MACRO_COUNT = 8
+export MACRO_ORIENTATIONS = R0
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/check_supply.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# The west edge carries 2,155 pins, more than every second M4 track can hold, so pins may take every track.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sce_merge/eco_room.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/sce_merge/eco_room.tcl

@@ -1,0 +1,38 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+
+export DESIGN_NAME = sce_slice
+export DESIGN_NICKNAME = sce_slice
+export PLATFORM = asap7
+
+# LIBRARIES
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SDC_FILE = $(PROJECT_DIR)/constraints/sce_slice.sdc
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/sce_slice/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/check_constraints.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/sce_slice/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/sce_slice/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/check_macros.tcl
+export MACRO_COUNT = 8
+export MACRO_ORIENTATIONS = R0 MY
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/check_supply.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100

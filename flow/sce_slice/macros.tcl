@@ -1,0 +1,44 @@
+# BANK ROW
+# The eight banks stand in a row along the north edge, in pairs whose pins face a shared channel.
+# The west bank of a pair is mirrored (MY) and the east one is not (R0), and pairs meet back to back.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        lappend banks [list [$inst getName] $inst]
+    }
+}
+if {[llength $banks] != 8} {
+    error "bank row: found [llength $banks] fakeram7_256x32, expected 8"
+}
+set banks [lmap entry [lsort -dictionary -index 0 $banks] {lindex $entry 1}]
+
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set site 0.054
+set row 0.27
+
+set bank [lindex $banks 0]
+set bank_width [expr {double([[$bank getMaster] getWidth]) / $dbu}]
+set bank_height [expr {double([[$bank getMaster] getHeight]) / $dbu}]
+set quarter [expr {$core_width / 4}]
+set y [expr {$core_y + floor(($core_top - $bank_height - $core_y) / $row) * $row}]
+
+for {set pair 0} {$pair < 4} {incr pair} {
+    set west [expr {$core_x + ceil($pair * $quarter / $site) * $site}]
+    set east [expr {$core_x + floor((($pair + 1) * $quarter - $bank_width) / $site) * $site}]
+    place_macro -macro_name [[lindex $banks [expr {2 * $pair}]] getName] -location [list $west $y] -orientation MY -exact
+    place_macro -macro_name [[lindex $banks [expr {2 * $pair + 1}]] getName] -location [list $east $y] -orientation R0 -exact
+}
+
+foreach bank $banks {
+    $bank setPlacementStatus LOCKED
+    set box [$bank getBBox]
+    puts [format "bank row: %s %s at %.3f %.3f" [$bank getName] [$bank getOrient] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}

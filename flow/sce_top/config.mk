@@ -1,0 +1,41 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+
+export DESIGN_NAME = sce_top
+export DESIGN_NICKNAME = sce_top
+export PLATFORM = asap7
+
+# LIBRARIES
+# TOP_VIEWS holds the partitions' LEFs and Liberty, and the flow times them at the slow corner.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_VIEWS)/sce_slice.lef $(TOP_VIEWS)/sce_merge.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TOP_VIEWS)/sce_slice_slow.lib $(TOP_VIEWS)/sce_merge_slow.lib
+export SDC_FILE = $(PROJECT_DIR)/constraints/sce_top.sdc
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/sce_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/check_constraints.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/sce_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/sce_top/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/check_macros.tcl
+export MACRO_COUNT = 7
+export MACRO_ORIENTATIONS = R0 MY
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_DIR)/flow/sce_top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/check_supply.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# PLACEMENT
+# The pin constraints do not survive in the database, so the pin step reads them again.
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/sce_top/pins.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100

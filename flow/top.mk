@@ -1,0 +1,109 @@
+# TOP LEVEL
+sce_top_DIR := $(BUILD_DIR)/sce_top
+sce_top_RESULTS := $(sce_top_DIR)/results/asap7/sce_top/base
+sce_top_KEEP :=
+sce_top_RTL ?= rtl/sce_pkg.sv rtl/sce_clock_gate.sv rtl/sce_sram_256x64.sv $(sort $(wildcard rtl/sce_top*.sv))
+sce_top_FLOW_FILES := flow/flow.mk flow/top.mk flow/sce_top/config.mk $(wildcard flow/sce_top/*.tcl) $(wildcard flow/*.tcl) tools/tools.mk
+
+# PARTITION VIEWS
+# Each partition's LEF and its Liberty at the three corners, written from its placed database.
+TOP_VIEWS ?= $(abspath $(sce_top_DIR)/views)
+TOP_CORNERS := slow typical fast
+VIEW_LIBERTY_slow := $(SYNTH_LIBERTY)
+VIEW_LIBERTY_typical := $(subst _SS_,_TT_,$(SYNTH_LIBERTY))
+VIEW_LIBERTY_fast := $(subst _SS_,_FF_,$(SYNTH_LIBERTY))
+
+define partition_view
+$(TOP_VIEWS)/$(1)_$(2).lib: $$($(1)_RESULTS)/3_place.odb flow/sce_top/views.tcl constraints/$(1).sdc
+	@mkdir -p $(TOP_VIEWS)
+	ODB=$$< SDC=constraints/$(1).sdc LIBERTY="$$(VIEW_LIBERTY_$(2))" LEVEL=$(1) CORNER=$(2) OUT=$(TOP_VIEWS) \
+	WRITE_LEF=$(if $(filter slow,$(2)),1,0) RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	$(PNR_RUN) flow/sce_top/views.tcl > $(TOP_VIEWS)/$(1)_$(2).log 2>&1 || (tail -30 $(TOP_VIEWS)/$(1)_$(2).log; exit 1)
+endef
+
+$(foreach partition,$(PARTITIONS),$(foreach corner,$(TOP_CORNERS),$(eval $(call partition_view,$(partition),$(corner)))))
+$(foreach partition,$(PARTITIONS),$(eval $(TOP_VIEWS)/$(partition).lef: $(TOP_VIEWS)/$(partition)_slow.lib))
+
+TOP_VIEW_FILES := $(foreach partition,$(PARTITIONS),$(TOP_VIEWS)/$(partition).lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(partition)_$(corner).lib))
+TOP_LIBERTY := $(filter-out %fakeram7_256x32.lib,$(SYNTH_LIBERTY)) $(LIB_DIR)/fakeram_256x64.lib \
+    $(foreach partition,$(PARTITIONS),$(TOP_VIEWS)/$(partition)_slow.lib)
+
+sce_top_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/sce_top/config.mk) WORK_HOME=$(abspath $(sce_top_DIR)) TOP_VIEWS=$(TOP_VIEWS) \
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+# SYNTHESIS
+# The partitions are cells of their slow Liberty here, so the top's netlist holds only its own logic.
+$(sce_top_DIR)/stamps/synth.sha: $(TOP_VIEW_FILES) FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(sce_top_KEEP)" $(sce_top_RTL) constraints/sce_top.sdc $(SYNTH_SCRIPT) $(TOP_LIBERTY)
+
+$(sce_top_DIR)/synth/sce_top.v: $(sce_top_DIR)/stamps/synth.sha
+	@mkdir -p $(@D)
+	SYNTH_TOP=sce_top SYNTH_OUT=$(@D) SYNTH_RTL="$(sce_top_RTL)" SYNTH_SDC=constraints/sce_top.sdc SYNTH_KEEP_MODULES="$(sce_top_KEEP)" \
+	SYNTH_LIBERTY="$(TOP_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=/opt/signoff \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+
+# LAYOUT
+$(sce_top_DIR)/stamps/netlist.sha: $(sce_top_DIR)/synth/sce_top.v FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $< constraints/sce_top.sdc $(sce_top_FLOW_FILES) $(TOP_VIEW_FILES)
+
+$(sce_top_RESULTS)/1_synth.odb: $(sce_top_DIR)/stamps/netlist.sha
+	@mkdir -p $(@D)
+	cp $(sce_top_DIR)/synth/sce_top.v $(@D)/1_2_yosys.v
+	cp constraints/sce_top.sdc $(@D)/1_2_yosys.sdc
+	$(sce_top_ORFS) do-1_synth
+
+$(sce_top_DIR)/stamps/floorplan.sha: $(sce_top_RESULTS)/1_synth.odb FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $< $(sce_top_FLOW_FILES)
+
+$(sce_top_RESULTS)/2_floorplan.odb: $(sce_top_DIR)/stamps/floorplan.sha
+	for step in $(FLOOR_PLAN_STEPS); do $(sce_top_ORFS) do-$$step || exit 1; done
+
+$(sce_top_DIR)/stamps/place.sha: $(sce_top_RESULTS)/2_floorplan.odb FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $< $(sce_top_FLOW_FILES)
+
+$(sce_top_RESULTS)/3_place.odb: $(sce_top_DIR)/stamps/place.sha
+	for step in $(PLACE_STEPS); do $(sce_top_ORFS) do-$$step || exit 1; done
+
+# REPORTS
+$(sce_top_DIR)/reports/place.txt: $(sce_top_RESULTS)/3_place.odb flow/report_place.tcl constraints/sce_top.sdc
+	@mkdir -p $(@D)
+	ODB=$< SDC=constraints/sce_top.sdc LIBERTY="$(TOP_LIBERTY)" LEVEL=sce_top DEF=$(sce_top_DIR)/reports/3_place.def \
+	RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	$(PNR_RUN) flow/report_place.tcl > $@.log 2>&1 || (tail -40 $@.log; exit 1)
+	mv $@.log $@
+
+.PHONY: sce_top-views sce_top-synth sce_top-floorplan sce_top-place
+sce_top-views: $(TOP_VIEW_FILES)
+sce_top-synth: $(sce_top_DIR)/synth/sce_top.v
+sce_top-floorplan: $(sce_top_RESULTS)/2_floorplan.odb
+sce_top-place: $(sce_top_DIR)/reports/place.txt
+
+# EARLY IR DROP
+# Static drop on each level's first floorplan at the typical corner (0.7 V), against its share of the
+# specification's 3%. SRAM power is the specification's figure. Logic power is the vectorless estimate at
+# a toggle rate of 0.2, doubled for the clock tree and wires that a floorplan does not have yet. At the top
+# each partition counts with its own total, and the grid is fed at 16 um pads, 50 um apart on each rail.
+IR_DIR := $(BUILD_DIR)/ir
+IR_TYPICAL_LIBERTY := $(filter-out %fakeram7_256x32.lib,$(VIEW_LIBERTY_typical))
+sce_slice_IR := LIMIT_PCT=0.5 LOGIC_POWER=20 MACRO_POWER="fakeram7_256x32 3"
+sce_merge_IR := LIMIT_PCT=0.5 LOGIC_POWER=68 MACRO_POWER="fakeram7_256x32 3"
+sce_top_IR := LIMIT_PCT=2.5 LOGIC_POWER=14 MACRO_POWER="fakeram_256x64 5 sce_slice 44 sce_merge 92" BUMP_PITCH=50 PAD_SIZE=16
+sce_slice_IR_LIBERTY := $(IR_TYPICAL_LIBERTY) $(LIB_DIR)/fakeram7_256x32.lib
+sce_merge_IR_LIBERTY := $(IR_TYPICAL_LIBERTY) $(LIB_DIR)/fakeram7_256x32.lib
+sce_top_IR_LIBERTY := $(IR_TYPICAL_LIBERTY) $(LIB_DIR)/fakeram_256x64.lib $(foreach partition,$(PARTITIONS),$(TOP_VIEWS)/$(partition)_typical.lib)
+
+define early_ir
+$(IR_DIR)/$(1)/ir.txt: $$($(1)_RESULTS)/2_floorplan.odb flow/ir/ir.tcl
+	@mkdir -p $$(@D)
+	ODB=$$< LIBERTY="$$($(1)_IR_LIBERTY)" LEVEL=$(1) VOLTS=0.7 OUT=$$(@D) $$($(1)_IR) \
+	RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	$(PNR_RUN) flow/ir/ir.tcl > $$@.log 2>&1 || (grep '^ir:' $$@.log; tail -5 $$@.log; exit 1)
+	grep '^ir:' $$@.log > $$@
+endef
+
+$(foreach level,$(PARTITIONS) sce_top,$(eval $(call early_ir,$(level))))
+
+.PHONY: early-ir
+early-ir: $(foreach level,$(PARTITIONS) sce_top,$(IR_DIR)/$(level)/ir.txt)
