@@ -397,12 +397,19 @@ Drain and egress beats
 A row that no projection pass of the batch wrote has an unspecified partial
 output (the previous contents of the bank).
 
+With egress_tready held high the drain sends three beats in every seven cycles,
+so a batch leaves in about 620 cycles, within the 1,024 cycles of the next
+batch's load.
+
 Reset
 ~~~~~
 
 rst_n must be held low for at least 4 cycles (the derivation is in the
-plan). While it is low, and until every partition has left reset, ingest_tready,
-egress_tvalid, sb_done and sb_irq are low. A reset ends the batch in progress,
+plan). From the first cycle after rst_n is sampled low, and until every
+partition has left reset, ingest_tready, egress_tvalid, sb_done and sb_irq are
+low. In the cycle in which rst_n first goes low they still show the state
+before the reset, because rst_n is registered at the port like every other
+input. A reset ends the batch in progress,
 whatever its phase: the program table, the constant tags, every queue and the
 egress and ingest handshakes are cleared. A beat that was offered but not taken is
 lost, and the host starts again with a config packet. The contents of the column

@@ -19,7 +19,7 @@ package sce_pkg;
   localparam int MASK_DEPTH = 4;         // words held by each compactor
   localparam int POUT_LATENCY = 3;       // pout_req to pout_valid
   localparam int START_DELAY = 2;        // last load beat taken to first pass start
-  localparam int DRAIN_DELAY = 4;        // last write of the last pass to first egress beat valid
+  localparam int DRAIN_DELAY = 9;        // last write of the last pass to first egress beat valid
   localparam int RESET_MIN_CYCLES = 4;   // shortest rst_n pulse
 
   // CONFIG PACKET
