@@ -83,12 +83,14 @@ Top ports
      - out
      - 1
      - south
-     - one-cycle pulse when the last egress beat of a batch is taken
+     - one-cycle pulse, at most two cycles after the last egress beat of a batch
+       is taken
    * - sb_irq
      - out
      - 1
      - south
-     - one-cycle pulse when a batch is rejected
+     - one-cycle pulse, at most two cycles after the beat that ends a rejected
+       batch's config packet or load is taken
    * - scan_en
      - in
      - 1

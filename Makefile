@@ -1,0 +1,48 @@
+BUILD_DIR ?= build
+LEVELS := sce_slice sce_merge sce_top
+
+include flow/flow.mk
+include flow/top.mk
+
+.PHONY: all test ci cases model-check designs function early place
+
+all: place
+
+# MODEL AND CASES
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 model/test_sce_model.py
+	python3 model/gen_cases.py --check
+	python3 model/cycle_model.py > $(BUILD_DIR)/cycle_model.txt
+	python3 flow/write_designs.py --check
+
+designs:
+	python3 flow/write_designs.py
+
+# FUNCTION
+# The bench and the mutants at every level; a partition is tested where it stands in the top.
+FUNCTION_CHECKS ?= lock,design,bench
+function: $(foreach level,$(LEVELS),function-$(level))
+
+function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/$*.function
+
+# EARLY CHECKS
+# Partitions on their placed layout, the top on its synthesized netlist.
+early: early-sce_slice early-sce_merge early-sce_top
+
+early-sce_slice early-sce_merge: early-%: $(BUILD_DIR)/%/reports/place.txt
+	signoff run signoff/$*.toml --early $(BUILD_DIR)/$*/reports/3_place.def --out $(BUILD_DIR)/signoff/$*.early
+
+early-sce_top: $(BUILD_DIR)/sce_top/synth/sce_top.v
+	signoff run signoff/sce_top.toml --early $< --out $(BUILD_DIR)/signoff/sce_top.early
+
+# LAYOUT
+place: sce_slice-place sce_merge-place sce_top-place
+
+# CONTINUOUS INTEGRATION
+ci: model-check function ci-slice-place early
+
+test: ci

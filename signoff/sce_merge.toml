@@ -1,0 +1,43 @@
+include = "signoff/sce_merge.limits.toml"
+design = "designs/sce_merge.json"
+
+[files]
+synth = "build/sce_merge/synth/sce_merge.v"
+def = "build/sce_merge/signoff/final.def"
+gds = "build/sce_merge/signoff/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sce_merge.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sce_merge.sdc"]
+
+# PORT BUDGETS
+# Each partition port is registered at both ends and gets half the period outside.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties scan_out low"

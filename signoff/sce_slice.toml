@@ -1,0 +1,43 @@
+include = "signoff/sce_slice.limits.toml"
+design = "designs/sce_slice.json"
+
+[files]
+synth = "build/sce_slice/synth/sce_slice.v"
+def = "build/sce_slice/signoff/final.def"
+gds = "build/sce_slice/signoff/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sce_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sce_slice.sdc"]
+
+# PORT BUDGETS
+# Each partition port is registered at both ends and gets half the period outside.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties scan_out low"

@@ -1,0 +1,41 @@
+include = "signoff/sce_top.limits.toml"
+design = "designs/sce_top.json"
+
+[files]
+synth = "build/sce_top/synth/sce_top.v"
+def = "build/sce_top/signoff/final.def"
+gds = "build/sce_top/signoff/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "sce_slice"
+lef = "build/sce_slice/views/sce_slice.lef"
+gds = "build/sce_slice/signoff/final.gds"
+lib = { slow = "build/sce_slice/views/sce_slice_slow.lib", fast = "build/sce_slice/views/sce_slice_fast.lib", typical = "build/sce_slice/views/sce_slice_typical.lib" }
+
+[[macro]]
+name = "sce_merge"
+lef = "build/sce_merge/views/sce_merge.lef"
+gds = "build/sce_merge/signoff/final.gds"
+lib = { slow = "build/sce_merge/views/sce_merge_slow.lib", fast = "build/sce_merge/views/sce_merge_fast.lib", typical = "build/sce_merge/views/sce_merge_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sce_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sce_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties the top's own scan_out bits low"
