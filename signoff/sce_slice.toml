@@ -10,6 +10,11 @@ gds = "build/sce_slice/signoff/final.gds"
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# The selection macros stand in the rest of the top, which the bench needs around this partition.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sce_slice.sdc"]
