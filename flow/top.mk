@@ -7,34 +7,37 @@ sce_top_FLOW_FILES := flow/flow.mk flow/top.mk flow/sce_top/config.mk $(wildcard
 
 # PARTITION VIEWS
 # Each partition's LEF and its Liberty at the three corners, written from its placed database.
-TOP_VIEWS ?= $(abspath $(sce_top_DIR)/views)
-TOP_CORNERS := slow typical fast
+TOP_PARTITIONS := sce_slice sce_merge
+TOP_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIEW_LIBERTY_slow := $(SYNTH_LIBERTY)
 VIEW_LIBERTY_typical := $(subst _SS_,_TT_,$(SYNTH_LIBERTY))
 VIEW_LIBERTY_fast := $(subst _SS_,_FF_,$(SYNTH_LIBERTY))
 
 define partition_view
-$(TOP_VIEWS)/$(1)_$(2).lib: $$($(1)_RESULTS)/3_place.odb flow/sce_top/views.tcl constraints/$(1).sdc
-	@mkdir -p $(TOP_VIEWS)
-	ODB=$$< SDC=constraints/$(1).sdc LIBERTY="$$(VIEW_LIBERTY_$(2))" LEVEL=$(1) CORNER=$(2) OUT=$(TOP_VIEWS) \
+$(BUILD_DIR)/$(1)/views/$(1)_$(2).lib: $$($(1)_RESULTS)/3_place.odb flow/sce_top/views.tcl constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	ODB=$$< SDC=constraints/$(1).sdc LIBERTY="$$(VIEW_LIBERTY_$(2))" LEVEL=$(1) CORNER=$(2) OUT=$$(@D) \
 	WRITE_LEF=$(if $(filter slow,$(2)),1,0) RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	$(PNR_RUN) flow/sce_top/views.tcl > $(TOP_VIEWS)/$(1)_$(2).log 2>&1 || (tail -30 $(TOP_VIEWS)/$(1)_$(2).log; exit 1)
+	$(PNR_RUN) flow/sce_top/views.tcl > $$(@D)/$(1)_$(2).log 2>&1 || (tail -30 $$(@D)/$(1)_$(2).log; exit 1)
 endef
 
-$(foreach partition,$(PARTITIONS),$(foreach corner,$(TOP_CORNERS),$(eval $(call partition_view,$(partition),$(corner)))))
-$(foreach partition,$(PARTITIONS),$(eval $(TOP_VIEWS)/$(partition).lef: $(TOP_VIEWS)/$(partition)_slow.lib))
+VIEW_CORNERS := slow typical fast
+$(foreach partition,$(TOP_PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_view,$(partition),$(corner)))))
+$(foreach partition,$(TOP_PARTITIONS),$(eval $(BUILD_DIR)/$(partition)/views/$(partition).lef: $(BUILD_DIR)/$(partition)/views/$(partition)_slow.lib))
 
-TOP_VIEW_FILES := $(foreach partition,$(PARTITIONS),$(TOP_VIEWS)/$(partition).lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(partition)_$(corner).lib))
-TOP_LIBERTY := $(filter-out %fakeram7_256x32.lib,$(SYNTH_LIBERTY)) $(LIB_DIR)/fakeram_256x64.lib \
-    $(foreach partition,$(PARTITIONS),$(TOP_VIEWS)/$(partition)_slow.lib)
+PARTITION_LEFS := $(foreach partition,$(TOP_PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition).lef)
+PARTITION_LIBS := $(foreach partition,$(TOP_PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition)_slow.lib)
+PARTITION_VIEW_FILES := $(PARTITION_LEFS) $(foreach partition,$(TOP_PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(partition)/views/$(partition)_$(corner).lib))
+TOP_LIBERTY := $(filter-out %fakeram7_256x32.lib,$(SYNTH_LIBERTY)) $(TOP_LIB_DIR)/fakeram_256x64.lib $(PARTITION_LIBS)
 
 sce_top_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/sce_top/config.mk) WORK_HOME=$(abspath $(sce_top_DIR)) TOP_VIEWS=$(TOP_VIEWS) \
+    DESIGN_CONFIG=$(abspath flow/sce_top/config.mk) WORK_HOME=$(abspath $(sce_top_DIR)) \
+    PARTITION_LEFS="$(abspath $(PARTITION_LEFS))" PARTITION_LIBS="$(abspath $(PARTITION_LIBS))" \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 # SYNTHESIS
 # The partitions are cells of their slow Liberty here, so the top's netlist holds only its own logic.
-$(sce_top_DIR)/stamps/synth.sha: $(TOP_VIEW_FILES) FORCE
+$(sce_top_DIR)/stamps/synth.sha: $(PARTITION_VIEW_FILES) FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(sce_top_KEEP)" $(sce_top_RTL) constraints/sce_top.sdc $(SYNTH_SCRIPT) $(TOP_LIBERTY)
 
 $(sce_top_DIR)/synth/sce_top.v: $(sce_top_DIR)/stamps/synth.sha
@@ -46,7 +49,7 @@ $(sce_top_DIR)/synth/sce_top.v: $(sce_top_DIR)/stamps/synth.sha
 
 # LAYOUT
 $(sce_top_DIR)/stamps/netlist.sha: $(sce_top_DIR)/synth/sce_top.v FORCE
-	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $< constraints/sce_top.sdc $(sce_top_FLOW_FILES) $(TOP_VIEW_FILES)
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $< constraints/sce_top.sdc $(sce_top_FLOW_FILES) $(PARTITION_VIEW_FILES)
 
 $(sce_top_RESULTS)/1_synth.odb: $(sce_top_DIR)/stamps/netlist.sha
 	@mkdir -p $(@D)
@@ -75,7 +78,7 @@ $(sce_top_DIR)/reports/place.txt: $(sce_top_RESULTS)/3_place.odb flow/report_pla
 	mv $@.log $@
 
 .PHONY: sce_top-views sce_top-synth sce_top-floorplan sce_top-place
-sce_top-views: $(TOP_VIEW_FILES)
+sce_top-views: $(PARTITION_VIEW_FILES)
 sce_top-synth: $(sce_top_DIR)/synth/sce_top.v
 sce_top-floorplan: $(sce_top_RESULTS)/2_floorplan.odb
 sce_top-place: $(sce_top_DIR)/reports/place.txt
@@ -90,9 +93,9 @@ IR_TYPICAL_LIBERTY := $(filter-out %fakeram7_256x32.lib,$(VIEW_LIBERTY_typical))
 sce_slice_IR := LIMIT_PCT=0.5 LOGIC_POWER=20 MACRO_POWER="fakeram7_256x32 3"
 sce_merge_IR := LIMIT_PCT=0.5 LOGIC_POWER=68 MACRO_POWER="fakeram7_256x32 3"
 sce_top_IR := LIMIT_PCT=2.5 LOGIC_POWER=14 MACRO_POWER="fakeram_256x64 5 sce_slice 44 sce_merge 92" BUMP_PITCH=50 PAD_SIZE=16
-sce_slice_IR_LIBERTY := $(IR_TYPICAL_LIBERTY) $(LIB_DIR)/fakeram7_256x32.lib
-sce_merge_IR_LIBERTY := $(IR_TYPICAL_LIBERTY) $(LIB_DIR)/fakeram7_256x32.lib
-sce_top_IR_LIBERTY := $(IR_TYPICAL_LIBERTY) $(LIB_DIR)/fakeram_256x64.lib $(foreach partition,$(PARTITIONS),$(TOP_VIEWS)/$(partition)_typical.lib)
+sce_slice_IR_LIBERTY := $(IR_TYPICAL_LIBERTY) $(TOP_LIB_DIR)/fakeram7_256x32.lib
+sce_merge_IR_LIBERTY := $(IR_TYPICAL_LIBERTY) $(TOP_LIB_DIR)/fakeram7_256x32.lib
+sce_top_IR_LIBERTY := $(IR_TYPICAL_LIBERTY) $(TOP_LIB_DIR)/fakeram_256x64.lib $(foreach partition,$(TOP_PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition)_typical.lib)
 
 define early_ir
 $(IR_DIR)/$(1)/ir.txt: $$($(1)_RESULTS)/2_floorplan.odb flow/ir/ir.tcl
@@ -103,7 +106,7 @@ $(IR_DIR)/$(1)/ir.txt: $$($(1)_RESULTS)/2_floorplan.odb flow/ir/ir.tcl
 	grep '^ir:' $$@.log > $$@
 endef
 
-$(foreach level,$(PARTITIONS) sce_top,$(eval $(call early_ir,$(level))))
+$(foreach level,$(TOP_PARTITIONS) sce_top,$(eval $(call early_ir,$(level))))
 
 .PHONY: early-ir
-early-ir: $(foreach level,$(PARTITIONS) sce_top,$(IR_DIR)/$(level)/ir.txt)
+early-ir: $(foreach level,$(TOP_PARTITIONS) sce_top,$(IR_DIR)/$(level)/ir.txt)

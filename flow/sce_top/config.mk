@@ -5,11 +5,11 @@ export DESIGN_NICKNAME = sce_top
 export PLATFORM = asap7
 
 # LIBRARIES
-# TOP_VIEWS holds the partitions' LEFs and Liberty, and the flow times them at the slow corner.
+# The partitions come as their LEFs and slow-corner Liberty from PARTITION_LEFS and PARTITION_LIBS.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_VIEWS)/sce_slice.lef $(TOP_VIEWS)/sce_merge.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TOP_VIEWS)/sce_slice_slow.lib $(TOP_VIEWS)/sce_merge_slow.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_LEFS)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_LIBS)
 export SDC_FILE = $(PROJECT_DIR)/constraints/sce_top.sdc
 
 # FLOORPLAN
@@ -33,8 +33,6 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
 # PLACEMENT
-# The pin constraints do not survive in the database, so the pin step reads them again.
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/sce_top/pins.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

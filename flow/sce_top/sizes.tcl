@@ -1,10 +1,10 @@
 # FLOORPLAN SIZES (um)
 # The partitions' outlines come from their LEFs, and these bands are laid around them.
 set margin 1.08         ;# die edge to core, four rows and twenty sites
-set strip 10.0          ;# ingest register and the four load copies along the west edge
+set strip 10.0          ;# ingest register and load fan-out along the west edge
 set channel 10.0        ;# between the slices, the widest plain channel allowed
 set halo 2.0            ;# between a partition and the top's rows
-set spine 30.0          ;# sequencer, program table, mask reader and the two selection SRAMs
+set spine 30.0          ;# the two selection SRAMs, with the mask reader and store on their pin side
 set egress 20.0         ;# drain buffer and egress pins under the merge unit
 set keepout 30.0        ;# monitor keep-out at the die's north-east corner
 set sram_gap 4.0        ;# slice result pins to the back of the selection SRAMs
