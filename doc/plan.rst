@@ -123,6 +123,11 @@ For a fully active batch:
      - 256
 
 Each adds the pipeline latency, which the specification bounds at 24 cycles.
+The latency is fixed by the design: 21 cycles for a one-column filter, 20 for a
+two-column pass and 18 for a projection, from the pass start to its last write
+(``FILTER_PASS_LATENCY``, ``TWOCOL_PASS_LATENCY`` and ``PROJECT_PASS_LATENCY``
+in ``sce_pkg``). The testbench holds the fully active passes to these figures
+exactly, so a change that costs a cycle anywhere in the pass shows.
 
 Lane count
 ~~~~~~~~~~
@@ -173,3 +178,114 @@ Synchronizers
 ~~~~~~~~~~~~~
 
 Every input is synchronous to clk, so the design has no synchronizer.
+
+Cell counts
+-----------
+
+First synthesis (SS corner, registers kept, counts without taps and SRAMs; run
+records 002 and 006):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - flops
+   * - sce_slice
+     - 20,000
+     - 13,179
+     - 3,711
+   * - sce_merge
+     - 24,000
+     - about 52,000
+     - about 8,600
+   * - sce_top (own logic)
+     - 9,000
+     - 10,676
+     - 3,041
+
+The slice is under its estimate because its operand register files need only
+two slots a lane. The merge unit is more than twice its estimate: each of the
+four compactors (lane queues, age registers, bank-queue copies, mask FIFO and
+word buffer) takes about 10,800 cells, and the scatter crossbar about 6,000. No
+part of it can be removed without changing the function, so the floorplan is
+sized from the real count. LANES is 8 from pass time, not from count (see `Lane
+count`_).
+
+Floorplan
+---------
+
+Every outline is derived by the floorplan scripts from the synthesized netlist
+after the scan swap, counted as standard cells plus macros over the core.
+
+sce_slice
+~~~~~~~~~
+
+- 2,395.5 um2 of cells and 2,809.0 um2 of banks at 54% give a core of
+  9,637.8 um2, square at 98.28 x 98.28 um (die 100.44 um).
+- The eight banks stand upright along the north edge in four pairs, the west bank
+  mirrored (MY) and the east one R0, so each pair's pins face a 7.85 um channel.
+  The read buses run down the channels into the 56.7 um lane band below. Each
+  channel carries 150 bank pins and has room for five hold buffers on each of the
+  pair's 84 inputs.
+- Load pins are on the west edge, idx, pass and res pins on the east edge, and
+  the clock, reset, enable and scan pins on the south edge.
+
+sce_merge
+~~~~~~~~~
+
+- 7,548.6 um2 of cells plus the banks at 46% give 22,516.4 um2. A column of four
+  banks with 5.4 um gaps sets the height at 190.08 um, and the area sets the width
+  at 118.58 um (die 120.74 x 192.24 um).
+- The eight banks stand in two R0 columns against the east edge, so every bank's
+  pins face west toward the scatter crossbar, and the second column faces an
+  8 um channel. The gaps between stacked banks carry east-west wires.
+- Result, index, mask, selw and pass pins are on the west edge, which needs every
+  M4 track there, and pout, clock, reset and scan pins on the south edge.
+- The write-slot arbiter keeps its module boundary, and its cells are padded at
+  every legalization, which leaves about 234 um2 free around it for the B0
+  change.
+
+sce_top
+~~~~~~~
+
+- From west to east: a 10 um ingest strip, two slice columns with a 9.94 um
+  channel (9.99 um between the rows), a 30 um spine, and the merge unit against
+  the east edge. The spine holds the two selection macros upright (MY, pins facing
+  east) with the mask reader and store, and a 4 um gap lets the east pins of
+  slices 1 and 3 pass the macros' backs. The merge column, a 20 um egress band
+  below it and the 30 x 30 um keep-out above it set the height.
+- Core 376.06 x 243.54 um, die 378.22 x 245.70 um. The first estimate was
+  335 x 220 um with a 65 um merge unit.
+- The keep-out at the north-east corner has no rows, cells or macros, and
+  routing obstructions on M1 to M5.
+- Ingest pins are on the west edge, egress pins on the east edge in the egress
+  band, and the sideband, clock, reset and scan pins on the south edge.
+- The program table and the sequencer are placed by the placer near the ingest
+  strip and between the slice rows, not in the spine: the config write into the
+  table and the sequencer's start are single-cycle paths from ingest, and holding
+  them in the spine cost 443 ps (run record 006).
+
+Power grid
+----------
+
+- Partitions route signals on M1 to M5 and carry their supply pins on M5. Their
+  grid has M1 and M2 rails and M5 straps at a 2.7 um pitch that cross the banks
+  and join their M4 supply pins.
+- The top routes signals on M1 to M7. M8 and M9 carry power only, in an 8 um
+  mesh, and M6 and M7 straps drop to the partitions' M5 pins.
+- The 3% static IR limit is shared as 2.5% for the top and 0.5% for each
+  partition. The top is fed at 16 um pads on M9, 50 um apart on each rail. Early
+  figures are in run record 005.
+
+The B0 change
+-------------
+
+In B0 the write-slot arbiter gives rotating priority from a two-bit pointer
+shared by the eight banks, which advances after every cycle in which any bank had
+more than one requesting slice. It is a change to ``sce_merge_write_arbiter``
+alone, about 100 gates and two flops. The merge floorplan keeps placement room
+around the arbiter, the new flops join the existing clock leaves and scan chains,
+and macros, pins, grid and clock tree stay as in A0. The change is an ECO on the
+routed A0 merge database, with the RTL change as a patch in eco/.

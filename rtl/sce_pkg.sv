@@ -22,6 +22,11 @@ package sce_pkg;
   localparam int DRAIN_DELAY = 9;        // last write of the last pass to first egress beat valid
   localparam int RESET_MIN_CYCLES = 4;   // shortest rst_n pulse
 
+  // PASS LATENCY OVER THE PORT BOUND, FULLY ACTIVE BATCH
+  localparam int FILTER_PASS_LATENCY = 21;   // one column against an immediate, over 512 / LANES
+  localparam int TWOCOL_PASS_LATENCY = 20;   // two columns, over 128
+  localparam int PROJECT_PASS_LATENCY = 18;  // projection, over 256
+
   // CONFIG PACKET
   localparam logic [7:0] PACKET_PROGRAM = 8'hC5;
 

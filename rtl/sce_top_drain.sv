@@ -160,8 +160,14 @@ module sce_top_drain
     if (issue_word) begin
       word_lane <= word[1:0];
     end
+    // One constant slice a lane: a write at a variable offset came out wrong in
+    // a netlist written back from this RTL, which leaves it zero above bit 63.
+    for (int lane = 0; lane < 4; lane++) begin
+      if (word_back && word_lane == 2'(lane)) begin
+        stage_data[64*lane +: 64] <= word_data;
+      end
+    end
     if (word_back) begin
-      stage_data[64*word_lane +: 64] <= word_data;
       stage_user <= 1'b1;
       stage_last <= 1'b0;
     end

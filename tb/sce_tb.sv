@@ -734,6 +734,16 @@ module sce_tb;
         || twocol_batch >= 0 && twocol_cycles < 0) begin
       fail("a measured batch sent no egress beat");
     end
+    // The pipeline has a fixed latency, so a fully active pass takes an exact number of cycles.
+    if (filter_batch >= 0 && filter_cycles != SLICE_ROWS / LANES + FILTER_PASS_LATENCY) begin
+      fail($sformatf("filter pass: %0d cycles, expected %0d", filter_cycles, SLICE_ROWS / LANES + FILTER_PASS_LATENCY));
+    end
+    if (project_batch >= 0 && project_cycles != POUT_BEATS + PROJECT_PASS_LATENCY) begin
+      fail($sformatf("projection pass: %0d cycles, expected %0d", project_cycles, POUT_BEATS + PROJECT_PASS_LATENCY));
+    end
+    if (twocol_batch >= 0 && twocol_cycles != 2 * SLICE_ROWS / BANKS + TWOCOL_PASS_LATENCY) begin
+      fail($sformatf("two-column pass: %0d cycles, expected %0d", twocol_cycles, 2 * SLICE_ROWS / BANKS + TWOCOL_PASS_LATENCY));
+    end
     if (test_name == "workload") begin
       $display("FIGURE filter_cycles %0d", filter_cycles);
       $display("FIGURE project_cycles %0d", project_cycles);
