@@ -11,6 +11,11 @@ PNR_EXE := /usr/local/bin/laypnr
 PNR_THREADS ?= 4
 PNR_RUN = $(PNR_EXE) -exit -no_init -no_splash -threads $(PNR_THREADS)
 
+# EQUIVALENCE
+# The job file is written by tools/eqcheck.sh, beside the reference it makes from the RTL.
+EQUIVALENCE := tools/eqcheck.sh
+EQ_THREADS ?= 4
+
 # VERSIONS
 # Part of every stage's input stamp, so that a new tool release reruns the flow.
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1 | head -1; $(PNR_EXE) -version 2>&1 | head -1)
