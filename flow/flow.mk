@@ -15,6 +15,13 @@ SYNTH_LIBERTY := $(foreach vt,$(SYNTH_VTS), \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
     $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
 
+# LAYOUT VIEWS
+# Read by the floorplan check on a DEF and by the pictures.
+ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+    $(foreach tag,R L SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+    $(ASAP7_LEF_DIR)/fakeram7_256x32.lef
+
 # DFFHQx4 has no scan twin. Synthesis also keeps off the scan flops and clock gates, which only the
 # scan swap and the RTL's own wrappers place.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
@@ -30,8 +37,10 @@ sce_merge_KEEP := sce_merge_write_arbiter
 
 FLOOR_PLAN_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc
 PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc
+CTS_STEPS := 4_1_cts 4_cts
+GRT_STEPS := 5_1_grt
 
-STAGE_HOOKS := flow/scan_swap.tcl flow/pdn.tcl flow/check_constraints.tcl flow/check_macros.tcl flow/check_supply.tcl flow/stamp.sh
+STAGE_HOOKS := flow/scan_swap.tcl flow/pdn.tcl flow/fastroute.tcl flow/post_cts.tcl flow/check_constraints.tcl flow/check_macros.tcl flow/check_supply.tcl flow/stamp.sh
 REPORT_SCRIPTS := flow/cell_counts.tcl flow/report_place.tcl flow/check_constraints.tcl flow/check_supply.tcl
 
 .PHONY: FORCE
@@ -78,6 +87,36 @@ $$($(1)_DIR)/stamps/place.sha: $$($(1)_RESULTS)/2_floorplan.odb FORCE
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/place.sha
 	for step in $(PLACE_STEPS); do $$($(1)_ORFS) do-$$$$step || exit 1; done
 
+$$($(1)_DIR)/stamps/cts.sha: $$($(1)_RESULTS)/3_place.odb FORCE
+	@flow/stamp.sh $$@ "$(TOOL_VERSIONS)" $$< $$($(1)_FLOW_FILES)
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/cts.sha
+	for step in $(CTS_STEPS); do $$($(1)_ORFS) do-$$$$step || exit 1; done
+
+$$($(1)_DIR)/stamps/grt.sha: $$($(1)_RESULTS)/4_cts.odb FORCE
+	@flow/stamp.sh $$@ "$(TOOL_VERSIONS)" $$< $$($(1)_FLOW_FILES)
+
+# The router writes a congestion report only where it finds overflow, so the old ones go first.
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt.sha
+	rm -f $$($(1)_DIR)/reports/asap7/$(1)/base/congestion*.rpt
+	for step in $(GRT_STEPS); do $$($(1)_ORFS) do-$$$$step || exit 1; done
+
+# EQUIVALENCE
+# The placed netlist, with its scan flops and repair buffers, against the RTL.
+$$($(1)_DIR)/equivalence/$(1).v: $$($(1)_RESULTS)/3_place.odb flow/write_netlist.tcl
+	@mkdir -p $$(@D)
+	ODB=$$< NETLIST=$$@ $(PNR_RUN) flow/write_netlist.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+
+.PHONY: $(1)-equivalence
+$(1)-equivalence: $$($(1)_DIR)/equivalence/$(1).v
+	EQ_LIBERTY="$(SYNTH_LIBERTY)" EQ_THREADS=$(EQ_THREADS) \
+	$(EQUIVALENCE) $(1) $$< $$($(1)_DIR)/synth/stages $$($(1)_DIR)/equivalence/run $$($(1)_RTL)
+
+# FLOORPLAN CHECK
+.PHONY: $(1)-check-floorplan
+$(1)-check-floorplan: $$($(1)_RESULTS)/3_place.odb
+	ODB=$$< CONFIG=flow/$(1)/config.mk LEVEL=$(1) $(PNR_RUN) flow/check_floorplan.tcl
+
 $$($(1)_DIR)/stamps/synth_report.sha: $$($(1)_RESULTS)/1_synth.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOL_VERSIONS)" $$< flow/cell_counts.tcl
 
@@ -101,15 +140,72 @@ $$($(1)_DIR)/reports/place.txt: $$($(1)_DIR)/stamps/place_report.sha
 	$(PNR_RUN) flow/report_place.tcl > $$@.log 2>&1 || (tail -40 $$@.log; exit 1)
 	mv $$@.log $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt
 $(1)-synth: $$($(1)_DIR)/reports/synth_cells.csv
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/reports/place.txt $$($(1)_DIR)/reports/synth_cells.csv $$($(1)_DIR)/reports/place_cells.csv
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
 endef
 
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call partition_flow,$(partition))))
 
+# TOP FLOORPLAN CHECK
+# The top is checked once its placed DEF exists, with the partitions' LEFs beside the kit's.
+TOP_PLACED_DEF := $(BUILD_DIR)/sce_top/reports/3_place.def
+TOP_LEFS = $(LAYOUT_LEFS) $(ASAP7_LEF_DIR)/fakeram_256x64.lef $(wildcard $(BUILD_DIR)/sce_top/views/*.lef)
+
+.PHONY: sce_top-check-floorplan
+sce_top-check-floorplan:
+	@if [ -f $(TOP_PLACED_DEF) ]; then \
+	    DEF=$(TOP_PLACED_DEF) LEFS="$(TOP_LEFS)" CONFIG=flow/sce_top/config.mk LEVEL=sce_top \
+	    $(PNR_RUN) flow/check_floorplan.tcl; \
+	else \
+	    echo "floorplan check: the top is not placed ($(TOP_PLACED_DEF) is missing), so its keep-out and channels are unchecked"; \
+	fi
+
+# A config that lets the slice route on M6 must be refused.
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: $(sce_slice_RESULTS)/3_place.odb
+	@mkdir -p $(sce_slice_DIR)/selftest
+	sed 's/^\(export MAX_ROUTING_LAYER *= *\).*/\1M6/' flow/sce_slice/config.mk > $(sce_slice_DIR)/selftest/config.mk
+	@if ODB=$< CONFIG=$(sce_slice_DIR)/selftest/config.mk LEVEL=sce_slice \
+	    $(PNR_RUN) flow/check_floorplan.tcl > $(sce_slice_DIR)/selftest/check.log 2>&1; then \
+	    cat $(sce_slice_DIR)/selftest/check.log; echo "floorplan check: an M6 config passed"; exit 1; \
+	fi
+	@grep '^MISS max_routing_layer' $(sce_slice_DIR)/selftest/check.log || \
+	    (cat $(sce_slice_DIR)/selftest/check.log; echo "floorplan check: failed, but not on the routing layer"; exit 1)
+	@echo "floorplan check: M6 config refused as it should be"
+
+# PICTURES
+# Drawn by openroad from DEF. The congestion map is openroad's own global route of the merge unit after the
+# router's repairs, binned by flow/congestion_map.py.
+FIGURES := doc/figures
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(PNR_THREADS) flow/picture.tcl < /dev/null
+
+$(sce_merge_DIR)/reports/5_1_grt.def: $(sce_merge_RESULTS)/5_1_grt.odb flow/write_def.tcl
+	ODB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+# report_place.tcl writes the placed DEF beside the report.
+$(FIGURES)/%_place.png: $(BUILD_DIR)/%/reports/place.txt flow/picture.tcl
+	@mkdir -p $(@D) && rm -f $@
+	LEFS="$(LAYOUT_LEFS)" DEF=$(BUILD_DIR)/$*/reports/3_place.def IMAGE=$@ VIEW=place RESOLUTION=0.5 $(PICTURE) > $(BUILD_DIR)/$*/reports/picture_place.log 2>&1
+	@test -s $@ || (tail -20 $(BUILD_DIR)/$*/reports/picture_place.log; exit 1)
+
+# The map's route takes the partitions' layer adjustments, the merge unit's layers and the platform's lowest clock layer.
+$(FIGURES)/sce_merge_congestion.png: $(sce_merge_DIR)/reports/5_1_grt.def flow/picture.tcl flow/fastroute.tcl flow/congestion_map.py
+	@mkdir -p $(@D) && rm -f $@
+	LEFS="$(LAYOUT_LEFS)" DEF=$< TABLE=$(sce_merge_DIR)/reports/congestion.csv VIEW=congestion FASTROUTE_TCL=flow/fastroute.tcl \
+	$(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/sce_merge/config.mk)) \
+	MIN_CLK_ROUTING_LAYER=M4 $(PICTURE) > $(sce_merge_DIR)/reports/picture_congestion.log 2>&1
+	python3 flow/congestion_map.py $(sce_merge_DIR)/reports/congestion.csv $@
+
+.PHONY: figures
+figures: $(FIGURES)/sce_slice_place.png $(FIGURES)/sce_merge_place.png $(FIGURES)/sce_merge_congestion.png
+
 # CI
 # The slice through placement, with the checks that the stage hooks make.
-.PHONY: ci-slice-place
+.PHONY: ci-slice-place ci-slice-equivalence ci-floorplan
 ci-slice-place: sce_slice-place
+ci-slice-equivalence: sce_slice-equivalence
+ci-floorplan: sce_slice-check-floorplan sce_merge-check-floorplan sce_top-check-floorplan check-floorplan-selftest

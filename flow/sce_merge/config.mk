@@ -30,6 +30,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
 # The west edge carries 2,155 pins, more than every second M4 track can hold, so pins may take every track.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
@@ -41,3 +42,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sce_merge/eco_room.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/sce_merge/eco_room.tcl
+
+# CLOCK TREE
+# Timing is repaired in the hook, once the port budgets have been read against the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export LEVEL_SDC = $(PROJECT_DIR)/constraints/sce_merge.sdc

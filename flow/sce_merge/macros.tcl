@@ -22,7 +22,10 @@ set core_y [expr {double([$core yMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 set site 0.054
-set row 0.27
+
+# The bank pins are M4 shapes 0.06 um above the bank's origin, so they meet M4 tracks (0.012 + n x 0.048)
+# only where the origin is on that pitch. Rows and M4 tracks coincide every 2.16 um from the die origin.
+set bank_grid 2.16
 
 set master [[lindex $banks 0] getMaster]
 set bank_width [expr {double([$master getWidth]) / $dbu}]
@@ -37,7 +40,7 @@ set west [expr {$core_x + floor(($east - $channel - $bank_width - $core_x) / $si
 for {set index 0} {$index < 8} {incr index} {
     set x [expr {$index < 4 ? $west : $east}]
     set level [expr {$index % 4}]
-    set y [expr {$core_y + round(($level * $pitch + ($pitch - $bank_height) / 2) / $row) * $row}]
+    set y [expr {round(($core_y + $level * $pitch + ($pitch - $bank_height) / 2) / $bank_grid) * $bank_grid}]
     place_macro -macro_name [[lindex $banks $index] getName] -location [list $x $y] -orientation R0 -exact
 }
 

@@ -30,9 +30,16 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# Timing is repaired in the hook, once the port budgets have been read against the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export LEVEL_SDC = $(PROJECT_DIR)/constraints/sce_slice.sdc

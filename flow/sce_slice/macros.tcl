@@ -21,13 +21,16 @@ set core_y [expr {double([$core yMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 set site 0.054
-set row 0.27
+
+# The bank pins are M4 shapes 0.06 um above the bank's origin, so they meet M4 tracks (0.012 + n x 0.048)
+# only where the origin is on that pitch. Rows and M4 tracks coincide every 2.16 um from the die origin.
+set bank_grid 2.16
 
 set bank [lindex $banks 0]
 set bank_width [expr {double([[$bank getMaster] getWidth]) / $dbu}]
 set bank_height [expr {double([[$bank getMaster] getHeight]) / $dbu}]
 set quarter [expr {$core_width / 4}]
-set y [expr {$core_y + floor(($core_top - $bank_height - $core_y) / $row) * $row}]
+set y [expr {floor(($core_top - $bank_height) / $bank_grid) * $bank_grid}]
 
 for {set pair 0} {$pair < 4} {incr pair} {
     set west [expr {$core_x + ceil($pair * $quarter / $site) * $site}]

@@ -1,0 +1,30 @@
+read_db $::env(ODB)
+set block [ord::get_db_block]
+
+# SCAN OUTPUTS
+# The chains are not stitched yet, so scan_out is only a constant. Its ports are removed here
+# and from the reference, and its net stays inside.
+set removed 0
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+        odb::dbBTerm_destroy $bterm
+        incr removed
+    }
+}
+if {!$removed} {
+    error "netlist: no scan_out port in [$block getName]"
+}
+
+# PHYSICAL CELLS
+# Taps, fill and decaps carry no logic.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+
+write_verilog -remove_cells $physical $::env(NETLIST)
+puts "netlist: [$block getName] written without $removed scan outputs and [llength $physical] physical masters"

@@ -1,0 +1,109 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS in func mode with
+placement parasitics and ideal clocks unless the record says otherwise; area is
+the standard-cell area of the scan netlist that sized the floorplan; a dash is a figure the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - cycle model
+     - all
+     - model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 001-lane-count
+   * - first synthesis
+     - sce_slice
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 13,179
+     - 002-first-synthesis
+   * - first synthesis
+     - sce_merge
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 50,960
+     - 002-first-synthesis
+   * - first placement
+     - sce_slice
+     - detailed placement
+     - +66.0
+     - 0
+     - +18.5
+     - -
+     - -
+     - 2,395.5
+     - 15,029
+     - 003-first-placement
+   * - first placement
+     - sce_merge
+     - detailed placement
+     - +24.9
+     - 0
+     - +15.5
+     - -
+     - -
+     - 7,548.6
+     - 57,312
+     - 003-first-placement
+   * - first bench
+     - sce_top
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 004-bench-reset-edge
+   * - early IR
+     - all
+     - floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 005-early-ir
+   * - first placement
+     - sce_top
+     - detailed placement
+     - +31.9
+     - 0
+     - +39.2
+     - 7 (trial)
+     - -
+     - -
+     - 20,080
+     - 006-top-placement

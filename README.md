@@ -1,0 +1,87 @@
+# Ecossaise-SCE
+
+Ecossaise-SCE is the selection-compaction evaluator of an analytics query
+accelerator. It runs compiled filter and projection programs over batches of
+2,048 rows of four 32-bit columns, and returns the selection vector and one output
+column. It is built on ASAP7 at 1.0 GHz in three levels: `sce_top` holds four
+copies of the evaluation slice `sce_slice` (eight column banks and eight row lanes
+each) and the compaction and merge unit `sce_merge` (four compactors, the
+write-slot arbiter and eight partial-output banks), with 42 SRAMs in all.
+
+![Placed slice: eight banks in facing pairs along the north edge, lane band below](doc/figures/sce_slice_place.png)
+
+The design is specified in `doc/plan.rst` (units, pipeline, clocking, floorplan,
+power, the B0 change) and `doc/interface.rst` (ports, packets, registers, and the
+outcome where requests meet). `doc/design_review.rst` lists the faults found in
+the plan and what covers each.
+
+## Status
+
+This is the trial netlist: every level is synthesized and placed on its designed
+floorplan, the testbench passes, and nothing is routed yet. The design is **not
+signed off**.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| filter pass, one column, fully active | 512/8 + 24 = 88 cycles | 85 | bench `workload`, commit b162a07 |
+| projection pass, fully active | 256 + 24 = 280 cycles | 274 | bench `workload`, commit b162a07 |
+| two-column pass, fully active | 128 + 24 = 152 cycles | 148 | bench `twocol`, commit b162a07 |
+| lanes per slice | 6 to 8 | 8 | cycle model, runs/001 |
+| slice cells (synthesis) | estimate 20,000, ceiling 40,000 | 13,179 | runs/002 |
+| merge cells (synthesis) | estimate 24,000, ceiling 48,000 | about 52,000 (over) | runs/002 |
+| top own cells (synthesis) | estimate 9,000, ceiling 18,000 | 10,676 | runs/006 |
+| setup at placement, SS, func | WNS -50 ps or better | slice +66, merge +25, top +32 ps | runs/003, runs/006 |
+| static IR, estimate | top 2.5%, partition 0.5% | top 0.93%, slice 0.37%, merge 0.71% (over) | runs/005 |
+| SLVT share | at most 35% | slice 0.9%, merge 6.4%, top 0.8% | runs/003, runs/006 |
+
+Open:
+
+- The merge unit synthesizes to about 52,000 cells against its estimate of
+  24,000 and the 48,000 named in its limits (runs/002).
+- The merge unit's early IR drop is 0.71% against its 0.5% share (runs/005).
+- Scan chains are swapped in but not stitched, so the top's floorplan constraint
+  check still stops on scan_out (runs/006).
+- No clock tree, routing, GDS or whole sign-off run yet.
+
+## Building
+
+The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scripts
+in `$FLOW_HOME` with its ASAP7 platform, Verilator and Python 3.11. The
+synthesis, layout, simulation and equivalence tools that the flow runs, with their
+versions and the steps each one takes, are listed in `tools/README.rst`.
+
+Make `build` a link to a scratch folder first, e.g.
+`ln -s /var/cache/sce-build build`.
+
+| command | what it does |
+|---|---|
+| `make test` | the CI checks (below) |
+| `make place` | every level through detailed placement |
+| `make sce_slice-place`, `sce_merge-place`, `sce_top-place` | one level |
+| `make early` | the sign-off command's early checks on every level |
+| `make early-ir` | static IR drop on the first floorplans |
+| `make cases` | regenerate `tests/cases/` from the reference model |
+
+`make test`, which `.ci/run` calls, runs the reference model's own checks; the
+sign-off command's lock, design, bench and mutant checks at every level (the
+partitions are tested where they stand in the top testbench); the slice through
+placement, which fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply; the equivalence of the placed
+slice netlist to the RTL; the early sign-off checks on every level; and the
+floorplan check of the placed partitions.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `sce_pkg.sv` holds LANES and the fixed latencies |
+| `tb/` | the top testbench and simulation models of the SRAMs and the clock gate |
+| `model/` | the functional reference model, the cycle model and the case generator |
+| `tests/cases/` | generated bench cases (`model/gen_cases.py`) |
+| `constraints/` | one SDC a level, func and shift modes |
+| `flow/` | floorplan, macro, pin, power grid and placement scripts, and the make rules |
+| `tools/` | the tool layer (see its README) |
+| `signoff/` | sign-off configurations and the specification's limits |
+| `designs/` | design descriptions for the sign-off command (`flow/write_designs.py`) |
+| `runs/` | the run table and a record of each run that decided something |
+| `doc/` | plan, interface, design review, figures |
