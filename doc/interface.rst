@@ -300,6 +300,36 @@ ones (see `Passes`_). Reading a tagged slot returns the constant, whatever the
 macro holds. Reading a slot that nothing has written since the last reset gives
 an unspecified vector.
 
+Registers
+~~~~~~~~~
+
+The host reaches the block's registers only through config packets, and none
+can be read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - size
+     - written by
+     - cleared by reset
+   * - program table
+     - 16 entries of 64 bits
+     - each accepted config packet, entries 0 to count-1
+     - yes (the program is dropped)
+   * - batch header
+     - count (5 bits), final slot (4 bits)
+     - each accepted config packet
+     - yes
+   * - constant tags
+     - 16 slots, a valid bit and a value each
+     - skipped chains (set), filter passes (cleared)
+     - yes
+   * - drain registers
+     - final slot, its tag and value
+     - the drain's start
+     - yes
+
 Config checks
 ~~~~~~~~~~~~~
 
