@@ -16,7 +16,7 @@ cp "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
 # REFERENCE
-# The scan outputs are constant until the chains are stitched, and the netlist lacks them too.
+# The RTL ties the scan outputs low and the stitched netlist drives them from the chains, so both sides drop them.
 /usr/local/bin/gatesyn ref --top "$top" $(for lib in $EQ_LIBERTY; do printf ' --lib %s' "$lib"; done) \
     --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 

@@ -16,6 +16,13 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -no_splash -threads $(PNR_THREADS)
 EQUIVALENCE := tools/eqcheck.sh
 EQ_THREADS ?= 4
 
+# SIMULATION
+# Four-state, so that a flop which no pattern has reached stays unknown. Gate-level runs take no
+# specify blocks.
+SIM_EXE := /usr/local/bin/poppy
+SIM_THREADS ?= 4
+SIMULATE_NETLIST = $(SIM_EXE) sim --threads $(SIM_THREADS) -nospecify
+
 # VERSIONS
 # Part of every stage's input stamp, so that a new tool release reruns the flow.
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1 | head -1; $(PNR_EXE) -version 2>&1 | head -1)
