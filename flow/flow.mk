@@ -40,11 +40,34 @@ PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized
 CTS_STEPS := 4_1_cts 4_cts
 GRT_STEPS := 5_1_grt
 
-STAGE_HOOKS := flow/scan_swap.tcl flow/pdn.tcl flow/fastroute.tcl flow/post_cts.tcl flow/check_constraints.tcl flow/check_macros.tcl flow/check_supply.tcl flow/stamp.sh
+STAGE_HOOKS := flow/scan_swap.tcl flow/scan_stitch.tcl flow/pdn.tcl flow/fastroute.tcl flow/post_cts.tcl flow/check_constraints.tcl flow/check_macros.tcl flow/check_supply.tcl flow/stamp.sh
 REPORT_SCRIPTS := flow/cell_counts.tcl flow/report_place.tcl flow/check_constraints.tcl flow/check_supply.tcl
 
 .PHONY: FORCE
 FORCE:
+
+# GATE-LEVEL MODELS
+# The kit models its cells at RVT only. The LVT and SLVT copies differ from them in their names alone.
+ASAP7_VERILOG_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODEL_FILES := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
+CELL_MODELS := $(BUILD_DIR)/cell_models/cells.f
+MACRO_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v
+
+$(CELL_MODELS): flow/flow.mk
+	@mkdir -p $(@D)
+	rm -f $@.tmp
+	for name in $(CELL_MODEL_FILES); do for vt in R L SL; do \
+	    sed -E 's/(_ASAP7_75t_)R\b/\1'$$vt'/g' $(ASAP7_VERILOG_DIR)/asap7sc7p5t_$$name.v > $(@D)/$${vt}_$$name.v || exit 1; \
+	    echo $(abspath $(@D))/$${vt}_$$name.v >> $@.tmp; \
+	done; done
+	mv $@.tmp $@
+
+# SCAN SHIFT
+# $(call scan_shift,TOP,CHAINS,NETLISTS,RECORD,LOG) passes only if every chain of the record shifts.
+scan_shift = status=0; \
+    $(SIMULATE_NETLIST) -f $(CELL_MODELS) $(MACRO_MODELS) $(3) tests/scan/scan_tb.sv --top scan_tb \
+    -DSCAN_DUT=$(1) -DSCAN_CHAINS=$(2) +chains=$(4) > $(5) 2>&1 || status=$$?; \
+    grep '^scan:' $(5); test $$status -eq 0 && grep -q '^scan: all $(2) chains shift' $(5) || (tail -3 $(5); exit 1)
 
 # PARTITION FLOW
 # Each stage has a stamp of its inputs' content, and its result depends on that stamp alone.
@@ -117,6 +140,19 @@ $(1)-equivalence: $$($(1)_DIR)/equivalence/$(1).v
 $(1)-check-floorplan: $$($(1)_RESULTS)/3_place.odb
 	ODB=$$< CONFIG=flow/$(1)/config.mk LEVEL=$(1) $(PNR_RUN) flow/check_floorplan.tcl
 
+# SCAN SHIFT
+# The netlist is written from the stitched placement, and the record is the one the stitch wrote.
+$$($(1)_DIR)/scan/chains.txt: $$($(1)_RESULTS)/3_place.odb
+	@mkdir -p $$(@D)
+	cp $$($(1)_DIR)/reports/asap7/$(1)/base/scan_chains.txt $$@
+
+$$($(1)_DIR)/scan/$(1).v: $$($(1)_RESULTS)/3_place.odb $$($(1)_DIR)/scan/chains.txt tests/scan/netlist.tcl
+	ODB=$$< RECORD=$$($(1)_DIR)/scan/chains.txt NETLIST=$$@ $(PNR_RUN) tests/scan/netlist.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+
+.PHONY: $(1)-scan-shift
+$(1)-scan-shift: $$($(1)_DIR)/scan/$(1).v $$($(1)_DIR)/scan/chains.txt $(CELL_MODELS) tests/scan/scan_tb.sv
+	$$(call scan_shift,$(1),4,$$<,$$($(1)_DIR)/scan/chains.txt,$$($(1)_DIR)/scan/shift.log)
+
 $$($(1)_DIR)/stamps/synth_report.sha: $$($(1)_RESULTS)/1_synth.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOL_VERSIONS)" $$< flow/cell_counts.tcl
 
@@ -177,6 +213,20 @@ check-floorplan-selftest: $(sce_slice_RESULTS)/3_place.odb
 	    (cat $(sce_slice_DIR)/selftest/check.log; echo "floorplan check: failed, but not on the routing layer"; exit 1)
 	@echo "floorplan check: M6 config refused as it should be"
 
+# A slice netlist with two links of chain 1 swapped must fail the shift test on that chain alone.
+.PHONY: scan-shift-selftest
+scan-shift-selftest: $(sce_slice_RESULTS)/3_place.odb $(sce_slice_DIR)/scan/chains.txt $(CELL_MODELS) tests/scan/scan_tb.sv tests/scan/break_chain.tcl
+	@mkdir -p $(sce_slice_DIR)/scan/selftest
+	ODB=$< CHAIN=1 NETLIST=$(sce_slice_DIR)/scan/selftest/sce_slice.v $(PNR_RUN) tests/scan/break_chain.tcl \
+	    > $(sce_slice_DIR)/scan/selftest/break.log 2>&1 || (tail -20 $(sce_slice_DIR)/scan/selftest/break.log; exit 1)
+	@if $(call scan_shift,sce_slice,4,$(sce_slice_DIR)/scan/selftest/sce_slice.v,$(sce_slice_DIR)/scan/chains.txt,$(sce_slice_DIR)/scan/selftest/shift.log); then \
+	    echo "scan shift: the broken chain passed"; exit 1; \
+	fi
+	@grep '^scan: chain 1 mismatch' $(sce_slice_DIR)/scan/selftest/shift.log
+	@grep -q 'scan: 1 of 4 chains fail' $(sce_slice_DIR)/scan/selftest/shift.log || \
+	    (grep 'scan:' $(sce_slice_DIR)/scan/selftest/shift.log; echo "scan shift: failed, but not on chain 1 alone"; exit 1)
+	@echo "scan shift: the broken chain was caught"
+
 # PICTURES
 # Drawn by openroad from DEF. The congestion map is openroad's own global route of the merge unit after the
 # router's repairs, binned by flow/congestion_map.py.
@@ -205,7 +255,8 @@ figures: $(FIGURES)/sce_slice_place.png $(FIGURES)/sce_merge_place.png $(FIGURES
 
 # CI
 # The slice through placement, with the checks that the stage hooks make.
-.PHONY: ci-slice-place ci-slice-equivalence ci-floorplan
+.PHONY: ci-slice-place ci-slice-equivalence ci-floorplan ci-scan
 ci-slice-place: sce_slice-place
 ci-slice-equivalence: sce_slice-equivalence
 ci-floorplan: sce_slice-check-floorplan sce_merge-check-floorplan sce_top-check-floorplan check-floorplan-selftest
+ci-scan: sce_slice-scan-shift scan-shift-selftest

@@ -83,6 +83,28 @@ sce_top-synth: $(sce_top_DIR)/synth/sce_top.v
 sce_top-floorplan: $(sce_top_RESULTS)/2_floorplan.odb
 sce_top-place: $(sce_top_DIR)/reports/place.txt
 
+# SCAN SHIFT
+# The top's netlist runs with the partitions' own, so that all 24 chains shift from the top's ports. Slice s
+# holds chains 4s to 4s+3 and the merge unit 16 to 19.
+$(sce_top_DIR)/scan/sce_top.v: $(sce_top_RESULTS)/3_place.odb tests/scan/netlist.tcl
+	@mkdir -p $(@D)
+	ODB=$< RECORD=$(sce_top_DIR)/reports/asap7/sce_top/base/scan_chains.txt NETLIST=$@ \
+	$(PNR_RUN) tests/scan/netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+$(sce_top_DIR)/scan/chains.txt: $(sce_top_RESULTS)/3_place.odb $(foreach partition,$(TOP_PARTITIONS),$(BUILD_DIR)/$(partition)/scan/chains.txt)
+	@mkdir -p $(@D)
+	for slice in 0 1 2 3; do awk -v offset=$$((4 * slice)) '{ $$2 += offset; print }' $(sce_slice_DIR)/scan/chains.txt; done > $@
+	awk '{ $$2 += 16; print }' $(sce_merge_DIR)/scan/chains.txt >> $@
+	cat $(sce_top_DIR)/reports/asap7/sce_top/base/scan_chains.txt >> $@
+
+SCAN_TOP_NETLISTS := $(sce_top_DIR)/scan/sce_top.v $(foreach partition,$(TOP_PARTITIONS),$(BUILD_DIR)/$(partition)/scan/$(partition).v)
+
+.PHONY: sce_top-scan-shift scan-shift
+sce_top-scan-shift: $(SCAN_TOP_NETLISTS) $(sce_top_DIR)/scan/chains.txt $(CELL_MODELS) tests/scan/scan_tb.sv
+	$(call scan_shift,sce_top,24,$(SCAN_TOP_NETLISTS),$(sce_top_DIR)/scan/chains.txt,$(sce_top_DIR)/scan/shift.log)
+
+scan-shift: sce_slice-scan-shift sce_merge-scan-shift sce_top-scan-shift
+
 # EARLY IR DROP
 # Static drop on each level's first floorplan at the typical corner (0.7 V), against its share of the
 # specification's 3%. SRAM power is the specification's figure. Logic power is the vectorless estimate at

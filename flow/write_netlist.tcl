@@ -2,8 +2,8 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 
 # SCAN OUTPUTS
-# The chains are not stitched yet, so scan_out is only a constant. Its ports are removed here
-# and from the reference, and its net stays inside.
+# The RTL ties scan_out low, while the stitched netlist drives it from the chains, so its ports
+# are removed here and from the reference, and its net stays inside.
 set removed 0
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {

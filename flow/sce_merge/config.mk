@@ -43,6 +43,11 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sce_merge/eco_room.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/sce_merge/eco_room.tcl
 
+# SCAN CHAINS
+# Stitched by location once global placement has put the flops down.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 0 1 2 3
+
 # CLOCK TREE
 # Timing is repaired in the hook, once the port budgets have been read against the tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -38,6 +38,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
+# SCAN CHAINS
+# Stitched by location once global placement has put the flops down.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 0 1 2 3
+
 # CLOCK TREE
 # Timing is repaired in the hook, once the port budgets have been read against the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
