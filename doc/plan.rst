@@ -123,6 +123,11 @@ For a fully active batch:
      - 256
 
 Each adds the pipeline latency, which the specification bounds at 24 cycles.
+Inside the merge unit each lane queue holds three rows, each compactor's mask
+FIFO holds MASK_DEPTH (4) words, and each slice has three filter result words in
+assembly at a time. The top reads mask words round-robin over the slices, one
+macro read a cycle.
+
 The latency is fixed by the design: 21 cycles for a one-column filter, 20 for a
 two-column pass and 18 for a projection, from the pass start to its last write
 (``FILTER_PASS_LATENCY``, ``TWOCOL_PASS_LATENCY`` and ``PROJECT_PASS_LATENCY``
@@ -169,10 +174,14 @@ Scan
 ~~~~
 
 Every level has scan_en, scan_in and scan_out in its RTL, with the outputs tied
-low until the chains are stitched. Each partition has four chains, and the top
-four of its own. At the top, slice s takes scan_in[4s+3:4s], the merge unit
-scan_in[19:16], and the top's own chains scan_in[23:20]; scan_out follows the
-same order.
+low there. Flops are swapped for scan flops after the floorplan, and after global
+placement each level's scan flops are stitched into four chains by location
+(four bands of equal count, walked in strips that start and end at the south
+edge). Each partition has four chains, and the top four of its own. At the top,
+slice s takes scan_in[4s+3:4s], the merge unit scan_in[19:16], and the top's
+own chains scan_in[23:20]; scan_out follows the same order. The scan flops have
+only an inverted output, so a chain of odd length inverts. A slice chain holds
+about 928 flops, a merge chain 2,146 and a top chain 760 (run record 008).
 
 Synchronizers
 ~~~~~~~~~~~~~

@@ -107,3 +107,25 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - 20,080
      - 006-top-placement
+   * - merge global route
+     - sce_merge
+     - global route
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - 007-merge-global-route
+   * - scan stitched, clean build
+     - sce_top
+     - detailed placement
+     - +32.6
+     - 0
+     - +1.6
+     - -
+     - -
+     - -
+     - -
+     - 008-scan-chains
