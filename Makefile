@@ -4,7 +4,7 @@ LEVELS := sce_slice sce_merge sce_top
 include flow/flow.mk
 include flow/top.mk
 
-.PHONY: all test ci cases model-check designs function early place
+.PHONY: all test ci ci-function ci-layout cases model-check designs function early place
 
 all: place
 
@@ -36,13 +36,22 @@ early: early-sce_slice early-sce_merge early-sce_top
 early-sce_slice early-sce_merge: early-%: $(BUILD_DIR)/%/reports/place.txt
 	signoff run signoff/$*.toml --early $(BUILD_DIR)/$*/reports/3_place.def --out $(BUILD_DIR)/signoff/$*.early
 
-early-sce_top: $(BUILD_DIR)/sce_top/synth/sce_top.v
-	signoff run signoff/sce_top.toml --early $< --out $(BUILD_DIR)/signoff/sce_top.early
+early-sce_top: $(BUILD_DIR)/sce_top/reports/place.txt
+	signoff run signoff/sce_top.toml --early $(BUILD_DIR)/sce_top/reports/3_place.def --out $(BUILD_DIR)/signoff/sce_top.early
 
 # LAYOUT
 place: sce_slice-place sce_merge-place sce_top-place
 
 # CONTINUOUS INTEGRATION
-ci: model-check function ci-slice-place early
+# The function checks and the layout run side by side: make -j4 ci.
+FUNCTION_CHECKS_CI := lock,design,bench,mutants
 
-test: ci
+ci-function:
+	$(MAKE) --no-print-directory function FUNCTION_CHECKS=$(FUNCTION_CHECKS_CI)
+
+ci-layout: ci-slice-place ci-slice-equivalence ci-scan ci-floorplan early
+
+ci: model-check ci-function ci-layout
+
+test:
+	$(MAKE) --no-print-directory -j4 ci

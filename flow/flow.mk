@@ -186,20 +186,6 @@ endef
 
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call partition_flow,$(partition))))
 
-# TOP FLOORPLAN CHECK
-# The top is checked once its placed DEF exists, with the partitions' LEFs beside the kit's.
-TOP_PLACED_DEF := $(BUILD_DIR)/sce_top/reports/3_place.def
-TOP_LEFS = $(LAYOUT_LEFS) $(ASAP7_LEF_DIR)/fakeram_256x64.lef $(wildcard $(BUILD_DIR)/sce_top/views/*.lef)
-
-.PHONY: sce_top-check-floorplan
-sce_top-check-floorplan:
-	@if [ -f $(TOP_PLACED_DEF) ]; then \
-	    DEF=$(TOP_PLACED_DEF) LEFS="$(TOP_LEFS)" CONFIG=flow/sce_top/config.mk LEVEL=sce_top \
-	    $(PNR_RUN) flow/check_floorplan.tcl; \
-	else \
-	    echo "floorplan check: the top is not placed ($(TOP_PLACED_DEF) is missing), so its keep-out and channels are unchecked"; \
-	fi
-
 # A config that lets the slice route on M6 must be refused.
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest: $(sce_slice_RESULTS)/3_place.odb

@@ -132,3 +132,12 @@ $(foreach level,$(TOP_PARTITIONS) sce_top,$(eval $(call early_ir,$(level))))
 
 .PHONY: early-ir
 early-ir: $(foreach level,$(TOP_PARTITIONS) sce_top,$(IR_DIR)/$(level)/ir.txt)
+
+# TOP FLOORPLAN CHECK
+# The top is placed first, and checked with the partitions' LEFs beside the kit's.
+TOP_LEFS = $(LAYOUT_LEFS) $(ASAP7_LEF_DIR)/fakeram_256x64.lef $(PARTITION_LEFS)
+
+.PHONY: sce_top-check-floorplan
+sce_top-check-floorplan: $(sce_top_DIR)/reports/place.txt
+	DEF=$(sce_top_DIR)/reports/3_place.def LEFS="$(TOP_LEFS)" CONFIG=flow/sce_top/config.mk LEVEL=sce_top \
+	$(PNR_RUN) flow/check_floorplan.tcl
