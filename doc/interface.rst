@@ -629,8 +629,8 @@ sce_merge
      - 1, 256
      - POUT_LATENCY cycles after the request; bank k in bits 32k+31 to 32k
 
-Each compactor holds MASK_DEPTH words. The top starts a pass with MASK_DEPTH
-credits for each slice and sends slice s its eight words in order (word 8s to
+Each compactor's FIFO holds MASK_DEPTH words, and a credit pulse means a word
+has left it. The top starts a pass with MASK_DEPTH credits for each slice and sends slice s its eight words in order (word 8s to
 8s+7), each only against a credit. A pass has exactly eight words for each slice.
 
 Partial outputs of row r (11 bits) stand in bank r[2:0] at address r[10:3].

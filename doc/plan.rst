@@ -124,12 +124,16 @@ For a fully active batch:
 
 Each adds the pipeline latency, which the specification bounds at 24 cycles.
 Inside the merge unit each lane queue holds three rows, each compactor's mask
-FIFO holds MASK_DEPTH (4) words, and each slice has three filter result words in
-assembly at a time. The top reads mask words round-robin over the slices, one
-macro read a cycle.
+FIFO holds MASK_DEPTH (4) words with one more in compaction, and each slice has
+three filter result words in assembly at a time. A credit goes back to the top
+when a word leaves the FIFO for compaction. The compactor takes no rows in a
+cycle in which any lane queue of its slice is full. Finished result words go to
+the selection store one a cycle, the lowest slice first. The top reads mask
+words round-robin over the slices, one macro read a cycle, and every pass starts
+its round at slice 0.
 
 The latency is fixed by the design: 21 cycles for a one-column filter, 20 for a
-two-column pass and 18 for a projection, from the pass start to its last write
+two-column pass and 16 for a projection, from the pass start to its last write
 (``FILTER_PASS_LATENCY``, ``TWOCOL_PASS_LATENCY`` and ``PROJECT_PASS_LATENCY``
 in ``sce_pkg``). The testbench holds the fully active passes to these figures
 exactly, so a change that costs a cycle anywhere in the pass shows.

@@ -39,6 +39,7 @@ FLOOR_PLAN_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_
 PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc
 CTS_STEPS := 4_1_cts 4_cts
 GRT_STEPS := 5_1_grt
+ROUTE_STEPS := 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
 
 STAGE_HOOKS := flow/scan_swap.tcl flow/scan_stitch.tcl flow/pdn.tcl flow/fastroute.tcl flow/post_cts.tcl flow/check_constraints.tcl flow/check_macros.tcl flow/check_supply.tcl flow/stamp.sh
 REPORT_SCRIPTS := flow/cell_counts.tcl flow/report_place.tcl flow/check_constraints.tcl flow/check_supply.tcl
@@ -124,6 +125,12 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt.sha
 	rm -f $$($(1)_DIR)/reports/asap7/$(1)/base/congestion*.rpt
 	for step in $(GRT_STEPS); do $$($(1)_ORFS) do-$$$$step || exit 1; done
 
+$$($(1)_DIR)/stamps/route.sha: $$($(1)_RESULTS)/5_1_grt.odb FORCE
+	@flow/stamp.sh $$@ "$(TOOL_VERSIONS)" $$< $$($(1)_FLOW_FILES)
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_DIR)/stamps/route.sha
+	for step in $(ROUTE_STEPS); do $$($(1)_ORFS) do-$$$$step || exit 1; done
+
 # EQUIVALENCE
 # The placed netlist, with its scan flops and repair buffers, against the RTL.
 $$($(1)_DIR)/equivalence/$(1).v: $$($(1)_RESULTS)/3_place.odb flow/write_netlist.tcl
@@ -176,12 +183,13 @@ $$($(1)_DIR)/reports/place.txt: $$($(1)_DIR)/stamps/place_report.sha
 	$(PNR_RUN) flow/report_place.tcl > $$@.log 2>&1 || (tail -40 $$@.log; exit 1)
 	mv $$@.log $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route
 $(1)-synth: $$($(1)_DIR)/reports/synth_cells.csv
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/reports/place.txt $$($(1)_DIR)/reports/synth_cells.csv $$($(1)_DIR)/reports/place_cells.csv
 $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
 $(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-route: $$($(1)_RESULTS)/6_final.odb
 endef
 
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call partition_flow,$(partition))))

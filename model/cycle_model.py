@@ -4,17 +4,24 @@ import sys
 from collections import deque
 
 # FIXED LATENCIES
-# SLICE_LATENCY and MASK_DEPTH are the values in sce_pkg. The others are assumptions about the
-# merge unit and the top, and every figure below moves with them one for one.
+# SLICE_LATENCY and MASK_DEPTH are the values in sce_pkg, and the lane queue and result word counts
+# are the merge unit's sizes. The others give the fully active pass times of sce_pkg, and they were
+# then held to the RTL, measured at the top ports, on sparse masks.
 SLICE_LATENCY = 9        # idx port to res port
-MASK_DEPTH = 4           # words held by each compactor
-MASK_LATENCY = 3         # mask read to word usable by the compactor (macro, port register, capture)
-CREDIT_LATENCY = 2       # word freed to its credit usable by the mask reader
+MASK_DEPTH = 4           # words in the mask FIFO of each compactor
+LANE_QUEUE_DEPTH = 3     # rows held by each lane queue
+RESULT_WORDS = 3         # filter result words in assembly in each slice
+MASK_LATENCY = 3         # last macro read of a word to the word usable by the compactor
+CREDIT_LATENCY = 2       # word taken from the mask FIFO to its credit usable by the mask reader
 COMPACT_LATENCY = 1      # row written into a lane queue to row offered for issue
-ISSUE_TO_PORT = 1        # merge output register before the slice idx port
+ISSUE_TO_PORT = 2        # issue to the slice idx port
 PROJECTION_WRITE = 2     # res port to partial-output write
-FILTER_WRITE = 3         # res port to result word written into its macro
-LANE_QUEUE_DEPTH = 4     # rows held by each lane queue
+WORD_SEND = 2            # last result of a word to the word sent to the selection store
+EMPTY_WORD_DONE = 3      # word with no active row, compacted to ready to send
+STORE_WRITE = 2          # result word sent to written into the store
+WORD_FREE = 1            # result word sent to its place in assembly usable again
+EMPTY_PASS_END = 2       # projection without a row, last word compacted to the end of the pass
+PASS_FIRST_SLICE = 0     # slice that the mask reader serves first in every pass
 
 # SIZES
 SLICES = 4
@@ -23,6 +30,12 @@ WORDS_PER_SLICE = 8
 SLICE_ROWS = 512
 ROWS = SLICES * SLICE_ROWS
 LATENCY_ALLOWANCE = 24
+ALL_ROWS = (1 << ROWS) - 1
+
+# ACTIVE ROWS
+ACT_ALL = 0
+ACT_SET = 1
+ACT_CLEAR = 2
 
 
 class ContractError(Exception):
@@ -30,21 +43,24 @@ class ContractError(Exception):
 
 
 class Pass:
-    """One pass of the merge unit and its four slices, cycle by cycle from the pass start."""
+    """One pass of the mask reader, the merge unit and the slices, cycle by cycle from its start."""
 
-    def __init__(self, active, nreads, projection, lanes, revision):
+    def __init__(self, active, nreads, projection, lanes=8, revision="A0", macro_reads=1,
+                 first_slice=PASS_FIRST_SLICE):
         self.active = active
         self.nreads = nreads
         self.projection = projection
         self.lanes = lanes
         self.revision = revision
+        self.macro_reads = max(1, macro_reads)
 
         self.words = [[active >> (64 * (WORDS_PER_SLICE * s + w)) & ((1 << 64) - 1)
                        for w in range(WORDS_PER_SLICE)] for s in range(SLICES)]
         self.next_word = [0] * SLICES
         self.credits = [MASK_DEPTH] * SLICES
         self.credit_returns = []
-        self.reader_slice = 0
+        self.reader_slice = first_slice
+        self.reader_busy_until = -1
 
         self.arrivals = [deque() for _ in range(SLICES)]
         self.current = [None] * SLICES
@@ -54,46 +70,65 @@ class Pass:
         self.bank_queues = [[deque() for _ in range(BANKS)] for _ in range(SLICES)]
         self.pointer = 0
 
+        self.assembly = [dict() for _ in range(SLICES)]
+        self.word_writes = []
+        self.last_compaction = 0
+
         self.issue_cycle = {}
         self.head_since = {}
         self.longest_wait = [0] * SLICES
         self.writes = {}
         self.lane_reads = {}
         self.max_queue_wait = 0
-        self.last_word_cycle = 0
 
-    # MASK READER AND COMPACTORS
+    # MASK READER
 
     def read_masks(self, t):
         for due, s in list(self.credit_returns):
-            if due == t:
+            if due <= t:
                 self.credits[s] += 1
                 self.credit_returns.remove((due, s))
 
+        if t <= self.reader_busy_until:
+            return
         for offset in range(SLICES):
             s = (self.reader_slice + offset) % SLICES
             if self.credits[s] and self.next_word[s] < WORDS_PER_SLICE:
                 self.credits[s] -= 1
-                word = self.words[s][self.next_word[s]]
-                self.arrivals[s].append((t + MASK_LATENCY, word, self.next_word[s]))
+                index = self.next_word[s]
+                last_read = t + self.macro_reads - 1
+                self.arrivals[s].append((last_read + MASK_LATENCY, self.words[s][index], index))
                 self.next_word[s] += 1
                 self.reader_slice = (s + 1) % SLICES
+                self.reader_busy_until = last_read
                 return
+
+    # COMPACTOR
 
     def compact(self, s, t):
         if self.current[s] is None:
             if not self.arrivals[s] or self.arrivals[s][0][0] > t:
                 return
+            if not self.projection and len(self.assembly[s]) >= RESULT_WORDS:
+                return
+
+            # The word's credit goes back as it leaves the mask FIFO, so the compactor holds
+            # MASK_DEPTH words in the FIFO and one more in hand.
             _, word, index = self.arrivals[s].popleft()
             self.current[s] = [word, index]
+            self.credit_returns.append((t + CREDIT_LATENCY, s))
+            if not self.projection:
+                self.assembly[s][index] = {"rows": bin(word).count("1"), "done": 0, "sent": None}
+
+        # One full lane queue holds the whole compactor, whichever lanes the next rows go to.
+        if any(len(queue) >= LANE_QUEUE_DEPTH for queue in self.lane_queues[s]):
+            return
 
         word, index = self.current[s]
         taken = 0
         while word and taken < self.lanes:
             bit = (word & -word).bit_length() - 1
             lane = self.dense[s] % self.lanes
-            if len(self.lane_queues[s][lane]) >= LANE_QUEUE_DEPTH:
-                break
             row = 64 * index + bit
             self.lane_queues[s][lane].append((row, t + COMPACT_LATENCY))
             self.dense[s] += 1
@@ -105,8 +140,9 @@ class Pass:
             return
         self.current[s] = None
         self.words_done[s] += 1
-        self.last_word_cycle = max(self.last_word_cycle, t)
-        self.credit_returns.append((t + CREDIT_LATENCY, s))
+        self.last_compaction = max(self.last_compaction, t)
+        if not self.projection and self.assembly[s][index]["rows"] == 0:
+            self.assembly[s][index]["done"] = t + EMPTY_WORD_DONE
 
     # ISSUE
 
@@ -167,11 +203,36 @@ class Pass:
             bank = row % BANKS
             for _ in range(self.nreads):
                 self.bank_queues[s][bank].append((t, lane))
+            result = t + ISSUE_TO_PORT + SLICE_LATENCY
             if self.projection:
-                write = t + ISSUE_TO_PORT + SLICE_LATENCY + PROJECTION_WRITE
+                write = result + PROJECTION_WRITE
                 if (write, bank) in self.writes:
                     raise ContractError(f"bank {bank} takes two writes in cycle {write}")
                 self.writes[(write, bank)] = s
+            else:
+                word = self.assembly[s][row // 64]
+                word["rows"] -= 1
+                word["done"] = max(word["done"], result + WORD_SEND)
+
+    # RESULT WORDS
+
+    def send_words(self, t):
+        # one word a cycle, lowest slice first
+        ready = []
+        for s in range(SLICES):
+            for index, word in self.assembly[s].items():
+                if word["rows"] == 0 and word["sent"] is None and 0 < word["done"] <= t:
+                    ready.append((s, index))
+        if not ready:
+            return
+        s, index = min(ready)
+        self.assembly[s][index]["sent"] = t
+        self.word_writes.append(t + STORE_WRITE)
+
+    def free_words(self, s, t):
+        for index, word in list(self.assembly[s].items()):
+            if word["sent"] is not None and word["sent"] + WORD_FREE <= t:
+                del self.assembly[s][index]
 
     # BANK QUEUES
 
@@ -192,13 +253,22 @@ class Pass:
 
     # RUN
 
+    def finished(self):
+        if any(self.words_done[s] < WORDS_PER_SLICE for s in range(SLICES)):
+            return False
+        if len(self.issue_cycle) < bin(self.active).count("1"):
+            return False
+        return self.projection or not any(self.assembly)
+
     def run(self):
-        total = bin(self.active).count("1")
         t = 0
-        while len(self.issue_cycle) < total or any(
-                self.words_done[s] < WORDS_PER_SLICE for s in range(SLICES)):
+        while not self.finished():
             self.read_masks(t)
+            if not self.projection:
+                self.send_words(t)
             for s in range(SLICES):
+                if not self.projection:
+                    self.free_words(s, t)
                 self.compact(s, t)
 
             requests = [self.requests(s, t) for s in range(SLICES)]
@@ -225,11 +295,10 @@ class Pass:
         return max(cycles) - min(cycles) + 1 if cycles else 0
 
     def pass_cycles(self):
-        last_issue = max(self.issue_cycle.values(), default=0)
-        result = last_issue + ISSUE_TO_PORT + SLICE_LATENCY
         if self.projection:
-            return result + PROJECTION_WRITE
-        return max(result, self.last_word_cycle) + FILTER_WRITE
+            last = max((write for write, _ in self.writes), default=0)
+            return max(last, self.last_compaction + EMPTY_PASS_END)
+        return max(self.word_writes, default=0)
 
     def slice_last_write(self, s):
         cycles = [c for (slice_index, _), c in self.issue_cycle.items() if slice_index == s]
@@ -241,10 +310,38 @@ class Pass:
         return max(self.lane_reads.values(), default=0)
 
 
+# ONE-ENTRY BATCH
+
+def active_rows(act, selection):
+    if act == ACT_ALL:
+        return ALL_ROWS
+    if act == ACT_SET:
+        return selection & ALL_ROWS
+    if act == ACT_CLEAR:
+        return ~selection & ALL_ROWS
+    raise ValueError(f"act {act} is reserved")
+
+
+def run_entry(projection, nreads, act=ACT_ALL, selection=0, reads_predicate=False, lanes=8,
+              revision="A0", first_slice=PASS_FIRST_SLICE):
+    """Runs the pass of one program entry and returns it.
+
+    selection is the vector in slot sel (act 1 and 2). reads_predicate is true for PRED, NPRED
+    and SEL, whose predicate word takes a second macro read when act is 1 or 2.
+
+    Every pass starts the mask reader's round at slice 0 (PASS_FIRST_SLICE)."""
+    macro_reads = int(act != ACT_ALL) + int(reads_predicate)
+    active = active_rows(act, selection)
+    return Pass(active, nreads, projection, lanes, revision, macro_reads, first_slice).run()
+
+
+def batch_cycles(*args, **kwargs):
+    """Cycles of a one-entry batch from its pass start to its last write, as the testbench takes
+    them: the last load beat to the first egress beat, less START_DELAY and DRAIN_DELAY."""
+    return run_entry(*args, **kwargs).pass_cycles()
+
+
 # WORKLOADS
-
-ALL_ACTIVE = (1 << ROWS) - 1
-
 
 def rows_to_vector(rows):
     vector = 0
@@ -294,7 +391,7 @@ def main():
     for name, nreads, projection, issue_bound in kinds:
         for lanes in args.lanes:
             for revision in ("A0", "B0"):
-                run = Pass(ALL_ACTIVE, nreads, projection, lanes, revision).run()
+                run = Pass(ALL_ROWS, nreads, projection, lanes, revision).run()
                 bound = issue_bound(lanes) + LATENCY_ALLOWANCE
                 meets = run.pass_cycles() <= bound
                 if not meets:
@@ -322,13 +419,13 @@ def main():
     print("Fully active projection, last write of each slice")
     for lanes in args.lanes:
         for revision in ("A0", "B0"):
-            run = Pass(ALL_ACTIVE, 1, True, lanes, revision).run()
+            run = Pass(ALL_ROWS, 1, True, lanes, revision).run()
             done = " ".join(f"{run.slice_last_write(s):4d}" for s in range(SLICES))
             print(f"{lanes:5d} {revision:>4s} {done}")
 
     # SPARSE MASKS
     print()
-    print(f"Sparse masks, one read a row (seed {args.seed})")
+    print(f"Sparse masks in a stored slot, act 1, one read a row (seed {args.seed})")
     print(f"{'mask':42s} {'lanes':>5s} {'filter':>7s} {'proj A0':>8s} {'proj B0':>8s}")
     for name, vector in sparse_vectors(args.seed):
         for lanes in args.lanes:
@@ -343,12 +440,14 @@ def main():
     print()
     print(f"longest bank queue wait {max(p[0] for p in peaks)} cycles, "
           f"most reads into one lane in a cycle {max(p[1] for p in peaks)}")
-    print("assumed: " + ", ".join(f"{name} {value}" for name, value in [
+    print("latencies: " + ", ".join(f"{name} {value}" for name, value in [
         ("MASK_LATENCY", MASK_LATENCY), ("CREDIT_LATENCY", CREDIT_LATENCY),
         ("COMPACT_LATENCY", COMPACT_LATENCY), ("ISSUE_TO_PORT", ISSUE_TO_PORT),
         ("SLICE_LATENCY", SLICE_LATENCY), ("PROJECTION_WRITE", PROJECTION_WRITE),
-        ("FILTER_WRITE", FILTER_WRITE), ("LANE_QUEUE_DEPTH", LANE_QUEUE_DEPTH),
-        ("MASK_DEPTH", MASK_DEPTH)]))
+        ("WORD_SEND", WORD_SEND), ("STORE_WRITE", STORE_WRITE), ("WORD_FREE", WORD_FREE),
+        ("EMPTY_WORD_DONE", EMPTY_WORD_DONE),
+        ("EMPTY_PASS_END", EMPTY_PASS_END), ("LANE_QUEUE_DEPTH", LANE_QUEUE_DEPTH),
+        ("RESULT_WORDS", RESULT_WORDS), ("MASK_DEPTH", MASK_DEPTH)]))
     if failures:
         print("over the bound: " + "; ".join(f"{n} at LANES {l} {r}" for n, l, r in failures))
     return 0

@@ -25,7 +25,7 @@ package sce_pkg;
   // PASS LATENCY OVER THE PORT BOUND, FULLY ACTIVE BATCH
   localparam int FILTER_PASS_LATENCY = 21;   // one column against an immediate, over 512 / LANES
   localparam int TWOCOL_PASS_LATENCY = 20;   // two columns, over 128
-  localparam int PROJECT_PASS_LATENCY = 18;  // projection, over 256
+  localparam int PROJECT_PASS_LATENCY = 16;  // projection, over 256
 
   // CONFIG PACKET
   localparam logic [7:0] PACKET_PROGRAM = 8'hC5;

@@ -99,9 +99,13 @@ module sce_top_mask
   // cycle after the first, so no word is granted then.
   assign grant = found && !second_read;
 
+  // Every pass starts its round at slice 0, so a pass takes the same time
+  // whatever ran before it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= '0;
+      last_grant <= 2'(SLICES - 1);
+    end else if (start) begin
+      last_grant <= 2'(SLICES - 1);
     end else if (grant) begin
       last_grant <= grant_slice;
     end
