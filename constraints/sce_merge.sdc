@@ -46,17 +46,28 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# An input can change no earlier than the clock-to-output of the register that drives it. The fastest scan
+# flop at the FF corner, SDFHx1_ASAP7_75t_SL, gives 22.9 ps from CLK to a falling QN at the smallest clock
+# slew and load of its table (5 ps, 0.72 fF), and 21.8 ps after the 5% early derate. Inputs take 10 ps as
+# their minimum delay, which leaves 11.8 ps for the driving register to be clocked ahead of the mean here.
+set earliest 10
+
 # CONTROL AND SCAN (south)
-set control_in [find_ports {rst_n scan_in*}]
-set_input_delay {*}$outside -max $port_delay $control_in
-set_input_delay {*}$outside -min 0 $control_in
+set_input_delay {*}$outside -max $port_delay [find_ports rst_n]
+set_input_delay {*}$outside -min $earliest [find_ports rst_n]
+
+# The scan inputs come straight from the top's scan_in ports, which no register drives, so their
+# minimum stays 0.
+set scan_in [find_ports scan_in*]
+set_input_delay {*}$outside -max $port_delay $scan_in
+set_input_delay {*}$outside -min 0 $scan_in
 set_output_delay {*}$outside -max $port_delay [find_ports scan_out*]
 set_output_delay {*}$outside -min 0 [find_ports scan_out*]
 
 # PASS START AND MASK WORDS (west, from the spine)
 set spine_in [find_ports {pass_valid pass_proj pass_op* pass_nreads* pass_col_a* pass_col_b* pass_imm* pass_fill mask_valid mask_slice* mask_active* mask_pred*}]
 set_input_delay {*}$outside -max $port_delay $spine_in
-set_input_delay {*}$outside -min 0 $spine_in
+set_input_delay {*}$outside -min $earliest $spine_in
 
 # PASS DONE, CREDITS AND RESULT WORDS (west, to the spine)
 set spine_out [find_ports {pass_done mask_credit* selw_*}]
@@ -71,10 +82,10 @@ set_output_delay {*}$outside -min 0 $slice_out
 # SLICE RESULTS (west, from the slices)
 set slice_in [find_ports {s?_res_*}]
 set_input_delay {*}$outside -max $port_delay $slice_in
-set_input_delay {*}$outside -min 0 $slice_in
+set_input_delay {*}$outside -min $earliest $slice_in
 
 # PARTIAL-OUTPUT READ (south, egress)
 set_input_delay {*}$outside -max $port_delay [find_ports {pout_req pout_addr*}]
-set_input_delay {*}$outside -min 0 [find_ports {pout_req pout_addr*}]
+set_input_delay {*}$outside -min $earliest [find_ports {pout_req pout_addr*}]
 set_output_delay {*}$outside -max $port_delay [find_ports {pout_valid pout_data*}]
 set_output_delay {*}$outside -min 0 [find_ports {pout_valid pout_data*}]

@@ -46,22 +46,34 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# An input can change no earlier than the clock-to-output of the register that drives it. The fastest scan
+# flop at the FF corner, SDFHx1_ASAP7_75t_SL, gives 22.9 ps from CLK to a falling QN at the smallest clock
+# slew and load of its table (5 ps, 0.72 fF), and 21.8 ps after the 5% early derate. Inputs take 10 ps as
+# their minimum delay, which leaves 11.8 ps for the driving register to be clocked ahead of the mean here.
+set earliest 10
+
 # CONTROL AND SCAN (south)
-set control_in [find_ports {rst_n slice_clk_en scan_in*}]
+set control_in [find_ports {rst_n slice_clk_en}]
 set_input_delay {*}$outside -max $port_delay $control_in
-set_input_delay {*}$outside -min 0 $control_in
+set_input_delay {*}$outside -min $earliest $control_in
+
+# The scan inputs come straight from the top's scan_in ports, which no register drives, so their
+# minimum stays 0.
+set scan_in [find_ports scan_in*]
+set_input_delay {*}$outside -max $port_delay $scan_in
+set_input_delay {*}$outside -min 0 $scan_in
 set_output_delay {*}$outside -max $port_delay [find_ports scan_out*]
 set_output_delay {*}$outside -min 0 [find_ports scan_out*]
 
 # LOAD (west)
 set load_in [find_ports {load_valid load_addr* load_data*}]
 set_input_delay {*}$outside -max $port_delay $load_in
-set_input_delay {*}$outside -min 0 $load_in
+set_input_delay {*}$outside -min $earliest $load_in
 
 # PASS DESCRIPTOR AND ROWS (east)
 set row_in [find_ports {pass_valid pass_proj pass_op* pass_nreads* pass_col_a* pass_col_b* pass_imm* idx_valid* idx_row* idx_pred*}]
 set_input_delay {*}$outside -max $port_delay $row_in
-set_input_delay {*}$outside -min 0 $row_in
+set_input_delay {*}$outside -min $earliest $row_in
 
 # RESULTS (east)
 set result_out [find_ports {res_valid* res_row* res_data* res_bit*}]

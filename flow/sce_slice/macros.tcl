@@ -45,3 +45,20 @@ foreach bank $banks {
     puts [format "bank row: %s %s at %.3f %.3f" [$bank getName] [$bank getOrient] \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
+
+# CHANNEL MOUTHS
+# The read data of every bank leaves its channel here and runs along the top of the lane band to the
+# crossbar. With cells packed into the mouths the router ran out of tracks where the wires turn, up to
+# about 2 um beyond the channel on either side. A soft blockage keeps global placement out of the 6.48 um
+# (24 rows) below each channel, widened by 2.16 um each way. Legalization may still use it.
+set mouth_depth [expr {round(6.48 * $dbu)}]
+set mouth_side [expr {round(2.16 * $dbu)}]
+for {set pair 0} {$pair < 4} {incr pair} {
+    set west_box [[lindex $banks [expr {2 * $pair}]] getBBox]
+    set east_box [[lindex $banks [expr {2 * $pair + 1}]] getBBox]
+    set x0 [expr {[$west_box xMax] - $mouth_side}]
+    set x1 [expr {[$east_box xMin] + $mouth_side}]
+    set y1 [$west_box yMin]
+    set mouth [odb::dbBlockage_create $block $x0 [expr {$y1 - $mouth_depth}] $x1 $y1]
+    $mouth setSoft
+}
