@@ -32,9 +32,13 @@ set bank_height [expr {double([[$bank getMaster] getHeight]) / $dbu}]
 set quarter [expr {$core_width / 4}]
 set y [expr {floor(($core_top - $bank_height) / $bank_grid) * $bank_grid}]
 
+# Back-to-back banks of neighbouring pairs keep 0.1 um between them. The bank width is not a whole
+# number of sites, and a gap of a fraction of a site broke metal spacing on M1 to M4 in routing.
+set pair_gap 0.1
+
 for {set pair 0} {$pair < 4} {incr pair} {
     set west [expr {$core_x + ceil($pair * $quarter / $site) * $site}]
-    set east [expr {$core_x + floor((($pair + 1) * $quarter - $bank_width) / $site) * $site}]
+    set east [expr {$core_x + floor((($pair + 1) * $quarter - $bank_width - $pair_gap) / $site) * $site}]
     place_macro -macro_name [[lindex $banks [expr {2 * $pair}]] getName] -location [list $west $y] -orientation MY -exact
     place_macro -macro_name [[lindex $banks [expr {2 * $pair + 1}]] getName] -location [list $east $y] -orientation R0 -exact
 }
