@@ -192,6 +192,29 @@ Synchronizers
 
 Every input is synchronous to clk, so the design has no synchronizer.
 
+Constraints
+-----------
+
+Each level has one SDC for both modes, which takes the mode from the sign-off
+run (func when none is given).
+
+- func: clk at 1,000 ps, shift: 10,000 ps; setup uncertainty 30 ps and hold
+  uncertainty 8 ps in both.
+- 5% derates, early and late, on cells and nets, and 10% on the SRAMs, whose
+  views are typical only.
+- scan_en is held by case analysis, 0 in func and 1 in shift. It is the only
+  exception.
+- Ports are driven by BUFx4_ASAP7_75t_R and load 10 fF. At the top the budgets
+  are the specification's (ingest 500 ps, egress 400 ps with 5 fF, sideband and
+  rst_n 450 ps, the rest 500 ps; 4 ns in shift), counted from the mean clock
+  arrival. A partition port gets half the period outside, 500 ps.
+- Partition inputs other than scan_in have a 10 ps minimum delay. Every such
+  input is driven by a flop in the top or in the other partition, and the
+  fastest one (SDFHx1_ASAP7_75t_SL at FF) takes 21.8 ps from its clock after the
+  early derate, which leaves 11.8 ps for that flop to be clocked before the
+  receiving partition's mean arrival (run record 010). The top's clock tree must
+  keep to this, and flat timing is what proves it.
+
 Cell counts
 -----------
 
@@ -244,6 +267,9 @@ sce_slice
   pair's 84 inputs.
 - Load pins are on the west edge, idx, pass and res pins on the east edge, and
   the clock, reset, enable and scan pins on the south edge.
+- Back-to-back banks of neighbouring pairs stand 0.1 um apart, and soft placement
+  blockages keep the 6.48 um below each channel's mouth free at global placement,
+  where the read data turns toward the crossbar (run record 011).
 
 sce_merge
 ~~~~~~~~~
@@ -285,7 +311,10 @@ Power grid
 
 - Partitions route signals on M1 to M5 and carry their supply pins on M5. Their
   grid has M1 and M2 rails and M5 straps at a 2.7 um pitch that cross the banks
-  and join their M4 supply pins.
+  and join their M4 supply pins. The straps' offset is computed to keep strap
+  pairs at least 0.62 um from every bank's pin edge, and the merge unit has a
+  second strap set halfway between from its bank columns to the east edge
+  (run records 011 and 012).
 - The top routes signals on M1 to M7. M8 and M9 carry power only, in an 8 um
   mesh, and M6 and M7 straps drop to the partitions' M5 pins.
 - The 3% static IR limit is shared as 2.5% for the top and 0.5% for each

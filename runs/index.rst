@@ -129,3 +129,47 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 008-scan-chains
+   * - cycle model against the RTL
+     - sce_top
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 009-cycle-exact-model
+   * - 10 ps input minimum
+     - sce_merge
+     - global route
+     - +18.9
+     - 0
+     - -38.8 (at tree, before repair)
+     - 0
+     - -
+     - -
+     - -
+     - 010-boundary-hold-budgets
+   * - channel mouths
+     - sce_slice
+     - global route
+     - +103.6
+     - 0
+     - +16.5
+     - 0
+     - -
+     - -
+     - -
+     - 011-slice-channel-mouths
+   * - second strap set
+     - sce_merge
+     - floorplan (IR 0.45%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 012-merge-power-grid
