@@ -95,6 +95,16 @@ module sce_merge
   output logic [255:0]         pout_data
 );
 
+  // Checks wait for the first reset, because from a random start the state
+  // means nothing. Only assertions read this.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int WORD_SLOTS = 3;   // filter words in flight in each slice
 
   assign scan_out = '0;
@@ -460,7 +470,7 @@ module sce_merge
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert ($countones(hit) <= 1)
           else $error("sce_merge: partial-output bank %0d written twice in one cycle", b);
       end
@@ -527,7 +537,7 @@ module sce_merge
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(read_valid && (live || writing)))
         else $error("sce_merge: partial-output read during a pass");
       assert (!(pass_start && pass_active))

@@ -36,6 +36,16 @@ module sce_merge_compactor
   output logic                 drained
 );
 
+  // Checks wait for the first reset, because from a random start the state
+  // means nothing. Only assertions read this.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int LANE_BITS = $clog2(LANES);
   localparam int PAIRS = LANES * (LANES - 1) / 2;
   localparam int LANE_DEPTH = 3;
@@ -432,7 +442,7 @@ module sce_merge_compactor
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (queued_next <= 3'd2)
           else $error("sce_merge_compactor: bank %0d copy holds %0d reads", b, queued_next);
       end
@@ -476,7 +486,7 @@ module sce_merge_compactor
       end
 
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (reset_seen && rst_n) begin
           assert ((round[low] + ROUND_BITS'(7) >= round[high]) && (round[high] + ROUND_BITS'(7) >= round[low]))
             else $error("sce_merge_compactor: lanes %0d and %0d drifted apart", low, high);
           assert (older[pair(low, high)] == (round[low] <= round[high]))
@@ -531,14 +541,14 @@ module sce_merge_compactor
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && cur_valid) begin
+    if (reset_seen && rst_n && cur_valid) begin
       assert (last_group == (rest_next == '0))
         else $error("sce_merge_compactor: row count of the word is wrong");
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(word_valid && fifo_full && !(load && !bypass)))
         else $error("sce_merge_compactor: mask word without a credit");
     end

@@ -13,6 +13,16 @@ module sce_merge_queue #(
   output logic             full
 );
 
+  // Checks wait for the first reset, because from a random start the state
+  // means nothing. Only assertions read this.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int BODY = DEPTH - 1;
   localparam int POINTER_BITS = (BODY > 1) ? $clog2(BODY) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -91,7 +101,7 @@ module sce_merge_queue #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(pop && count == '0))
         else $error("sce_merge_queue: pop from an empty queue");
       assert (!(push && !pop && full))

@@ -25,6 +25,16 @@ module sce_merge_word_buffer
   output logic [191:0]         slot_bits
 );
 
+  // Checks wait for the first reset, because from a random start the state
+  // means nothing. Only assertions read this.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Word w of the slice uses slot w mod 3. Three words in flight keep a fully
   // active pass from waiting for a slot.
   localparam int SLOTS_HELD = 3;
@@ -123,7 +133,7 @@ module sce_merge_word_buffer
     assign slot_bits[64*t +: 64] = bits;
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!(start && (busy[t] || counting)))
           else $error("sce_merge_word_buffer: slot %0d started while busy", t);
       end
@@ -138,7 +148,7 @@ module sce_merge_word_buffer
     assign row = result_row[9*l +: 9];
 
     always_ff @(posedge clk) begin
-      if (rst_n && result_valid[l]) begin
+      if (reset_seen && rst_n && result_valid[l]) begin
         assert (busy[slot_of(row[8:6])] && (slot_word[3*slot_of(row[8:6]) +: 3] == row[8:6]))
           else $error("sce_merge_word_buffer: result of row %0d has no slot", row);
       end

@@ -8,6 +8,16 @@ module sce_merge_write_arbiter
   output logic [SLICES*BANKS-1:0]  grant
 );
 
+  // Checks wait for the first reset, because from a random start the state
+  // means nothing. Only assertions read this.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // FIXED PRIORITY
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [SLICES-1:0] taken;  // a lower slice already holds the bank
@@ -26,7 +36,7 @@ module sce_merge_write_arbiter
 
     // CHECKS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert ($countones(bank_grant) <= 1)
           else $error("sce_merge_write_arbiter: bank %0d granted twice", b);
       end

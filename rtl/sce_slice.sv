@@ -29,6 +29,16 @@ module sce_slice
   output logic [LANES-1:0]      res_bit
 );
 
+  // Checks wait for the first reset, because from a random start the state
+  // means nothing. Only assertions read this.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int LANE_BITS = $clog2(LANES);
 
   assign scan_out = '0;
@@ -358,7 +368,7 @@ module sce_slice
   assign rows_in_flight = |idx_valid_q || |lane_busy;
 
   always_ff @(posedge gclk) begin
-    if (rst_n_q && $past(rst_n_q)) begin
+    if (reset_seen && rst_n_q && $past(rst_n_q)) begin
       assert (!(load_valid_q && rows_in_flight))
         else $error("load beat during a pass");
       assert (!(pass_valid && (rows_in_flight || |idx_valid)))
@@ -378,14 +388,14 @@ module sce_slice
   // least RESET_MIN_CYCLES, so reset-stage samples three cycles apart find any reset that could
   // have dropped a row in flight.
   always_ff @(posedge clk) begin
-    if (rst_n_q && $past(rst_n_q)) begin
+    if (reset_seen && rst_n_q && $past(rst_n_q)) begin
       assert ((res_valid & ~$past(idx_valid, SLICE_LATENCY)) == '0)
         else $error("a result for no row");
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!res_valid[lane] || 9'((res_row ^ $past(idx_row, SLICE_LATENCY)) >> 9*lane) == '0)
           else $error("lane %0d returned the wrong row", lane);
       end
-      if ($past(rst_n_q, 3) && $past(rst_n_q, 6) && $past(rst_n_q, SLICE_LATENCY)) begin
+      if (reset_seen && $past(rst_n_q, 3) && $past(rst_n_q, 6) && $past(rst_n_q, SLICE_LATENCY)) begin
         assert (($past(idx_valid, SLICE_LATENCY) & ~res_valid) == '0)
           else $error("a row did not return after %0d cycles", SLICE_LATENCY);
       end

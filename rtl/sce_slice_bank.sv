@@ -20,6 +20,16 @@ module sce_slice_bank
   output logic [31:0]                channel_data
 );
 
+  // Checks wait for the first reset, because from a random start the state
+  // means nothing. Only assertions read this.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int LANE_BITS = $clog2(LANES);
 
   typedef struct packed {
@@ -158,7 +168,7 @@ module sce_slice_bank
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n)) begin
+    if (reset_seen && rst_n && $past(rst_n)) begin
       assert (int'(tail_valid) + $countones(request) * int'(nreads) <= 2)
         else $error("bank read queue over two reads");
       assert (!(load_valid && head_valid))

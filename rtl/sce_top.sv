@@ -53,9 +53,15 @@ module sce_top
   logic                     batch_loaded;
   logic                     batch_busy;
 
+  // Assertions start once rst_n has reached the core: from a random start the
+  // core reset register can read high for the first two edges.
+  logic checks_on;
+  assign checks_on = rst_n && core_rst_n;
+
   sce_top_ingest u_ingest (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .checks_on    (checks_on),
     .port_rst_n   (rst_n),
     .ports_ready  (ports_ready),
     .batch_busy   (batch_busy),
@@ -156,6 +162,7 @@ module sce_top
   sce_top_sequencer u_sequencer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .checks_on    (checks_on),
     .batch_loaded    (batch_loaded),
     .header_count    (header_count),
     .header_final    (header_final),
@@ -223,6 +230,7 @@ module sce_top
   sce_top_mask u_mask (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .checks_on    (checks_on),
     .start      (mask_start),
     .act        (mask_act),
     .sel_slot   (mask_sel),
@@ -259,6 +267,7 @@ module sce_top
   sce_top_store u_store (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .checks_on    (checks_on),
     .selw_valid      (selw_valid),
     .selw_index      (selw_index),
     .selw_data       (selw_data),
@@ -308,6 +317,7 @@ module sce_top
   sce_top_drain u_drain (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .checks_on    (checks_on),
     .port_rst_n   (rst_n),
     .start        (drain_start),
     .final_slot   (drain_final),
@@ -564,7 +574,7 @@ module sce_top
     reset_seen <= {reset_seen[DRAIN_DELAY-2:0], !(rst_n && core_rst_n)};
   end
 
-  a_no_drain_in_pass: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(pass_running && (drain_read || pout_req)))
+  a_no_drain_in_pass: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(pass_running && (drain_read || pout_req)))
     else $error("drain read during a pass");
   a_start_delay: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1 || reset_seen !== '0) !$past(batch_loaded && drain_idle, START_DELAY - 1) || pass_valid)
     else $error("first pass not START_DELAY cycles after the last load beat");

@@ -4,6 +4,7 @@ module sce_top_drain
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic              checks_on,           // assertions only
   input  logic         port_rst_n,
 
   // START
@@ -258,13 +259,13 @@ module sce_top_drain
   end
 
   // ASSERTIONS
-  a_start_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || !active)
+  a_start_idle: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !start || !active)
     else $error("drain started while the previous drain still reads");
-  a_fifo_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && fifo_count == 2'(FIFO_DEPTH)))
+  a_fifo_bound: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(push && !pop && fifo_count == 2'(FIFO_DEPTH)))
     else $error("egress FIFO overflow");
-  a_one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_back && pout_valid))
+  a_one_source: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(word_back && pout_valid))
     else $error("selection word and partial output returned in one cycle");
-  a_pout_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pout_valid || $past(pout_req, POUT_LATENCY))
+  a_pout_latency: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !pout_valid || $past(pout_req, POUT_LATENCY))
     else $error("pout_valid not POUT_LATENCY cycles after pout_req");
 
 endmodule

@@ -4,6 +4,7 @@ module sce_top_mask
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              checks_on,           // assertions only
 
   // PASS SETUP
   input  logic              start,
@@ -136,7 +137,7 @@ module sce_top_mask
       end
     end
 
-    a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_credit_bound: assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
         !(credit_seen[s] && !granted && credit[s] == 3'(MASK_DEPTH)))
       else $error("mask credit above MASK_DEPTH for slice %0d", s);
   end

@@ -4,6 +4,7 @@ module sce_top_sequencer
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic              checks_on,           // assertions only
 
   // BATCH
   input  logic               batch_loaded,
@@ -315,15 +316,15 @@ module sce_top_sequencer
   assign drain_value = tag_value[header_final];
 
   // ASSERTIONS
-  a_done_in_pass: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pass_done_seen || running)
+  a_done_in_pass: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !pass_done_seen || running)
     else $error("pass_done without a pass in flight");
-  a_lookahead_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !finish || !($past(issue) || $past(issue, 2) || $past(issue, 3) || $past(issue, 4)))
+  a_lookahead_ready: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !finish || !($past(issue) || $past(issue, 2) || $past(issue, 3) || $past(issue, 4)))
     else $error("pass_done before the lookahead registers were loaded");
-  a_filter_words: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(finish && !cur_proj) || (result_words == 6'(WORDS)))
+  a_filter_words: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(finish && !cur_proj) || (result_words == 6'(WORDS)))
     else $error("filter pass ended with %0d result words", result_words);
-  a_filter_last_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(finish && !cur_proj) || $past(store_write))
+  a_filter_last_write: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(finish && !cur_proj) || $past(store_write))
     else $error("pass_done not in the cycle after the last result word, so DRAIN_DELAY does not hold");
-  a_no_write_after_pass: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !store_write || running)
+  a_no_write_after_pass: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !store_write || running)
     else $error("selection-store write outside a filter pass");
 
 endmodule

@@ -2,6 +2,7 @@
 module sce_top_store (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic              checks_on,           // assertions only
 
   // RESULT WORDS FROM THE MERGE UNIT
   input  logic            selw_valid,
@@ -75,11 +76,11 @@ module sce_top_store (
       end
     end
 
-    a_one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_here && (mask_here || drain_here)))
+    a_one_access: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(write_here && (mask_here || drain_here)))
       else $error("selection macro %0d read and written in one cycle", m);
   end
 
-  a_one_reader: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(mask_read && drain_read))
+  a_one_reader: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(mask_read && drain_read))
     else $error("mask and drain reads in one cycle");
 
 endmodule
