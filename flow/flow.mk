@@ -39,7 +39,7 @@ FLOOR_PLAN_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_
 PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc
 CTS_STEPS := 4_1_cts 4_cts
 GRT_STEPS := 5_1_grt
-ROUTE_STEPS := 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
+ROUTE_STEPS := 5_2_route 5_3_fillcell 5_route 5_route.sdc 6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds
 
 STAGE_HOOKS := flow/scan_swap.tcl flow/scan_stitch.tcl flow/pdn.tcl flow/fastroute.tcl flow/post_cts.tcl flow/check_constraints.tcl flow/check_macros.tcl flow/check_supply.tcl flow/stamp.sh
 REPORT_SCRIPTS := flow/cell_counts.tcl flow/report_place.tcl flow/check_constraints.tcl flow/check_supply.tcl
@@ -189,7 +189,14 @@ $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/reports/place.txt $$($(1)_DIR)/reports/synth_cells.csv $$($(1)_DIR)/reports/place_cells.csv
 $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
 $(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
-$(1)-route: $$($(1)_RESULTS)/6_final.odb
+$(1)-route: $$($(1)_DIR)/signoff/final.def
+
+# SIGN-OFF INPUTS
+# The sign-off command reads the routed layout as DEF, with the GDS and the synthesized netlist beside it.
+$$($(1)_DIR)/signoff/final.def: $$($(1)_RESULTS)/6_final.odb flow/write_def.tcl
+	@mkdir -p $$(@D)
+	ODB=$$< DEF=$$@ $(PNR_RUN) flow/write_def.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_DIR)/signoff/final.gds
 endef
 
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call partition_flow,$(partition))))

@@ -1,10 +1,14 @@
 include = "signoff/sce_merge.limits.toml"
 design = "designs/sce_merge.json"
 
+# The build folder of the layout under judgement; signoff run ... -D build=FOLDER for another.
+[vars]
+build = "build"
+
 [files]
-synth = "build/sce_merge/synth/sce_merge.v"
-def = "build/sce_merge/signoff/final.def"
-gds = "build/sce_merge/signoff/final.gds"
+synth = "$build/sce_merge/synth/sce_merge.v"
+def = "$build/sce_merge/signoff/final.def"
+gds = "$build/sce_merge/signoff/final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -1,10 +1,14 @@
 include = "signoff/sce_slice.limits.toml"
 design = "designs/sce_slice.json"
 
+# The build folder of the layout under judgement; signoff run ... -D build=FOLDER for another.
+[vars]
+build = "build"
+
 [files]
-synth = "build/sce_slice/synth/sce_slice.v"
-def = "build/sce_slice/signoff/final.def"
-gds = "build/sce_slice/signoff/final.gds"
+synth = "$build/sce_slice/synth/sce_slice.v"
+def = "$build/sce_slice/signoff/final.def"
+gds = "$build/sce_slice/signoff/final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -1,10 +1,14 @@
 include = "signoff/sce_top.limits.toml"
 design = "designs/sce_top.json"
 
+# The build folder of the layout under judgement; signoff run ... -D build=FOLDER for another.
+[vars]
+build = "build"
+
 [files]
-synth = "build/sce_top/synth/sce_top.v"
-def = "build/sce_top/signoff/final.def"
-gds = "build/sce_top/signoff/final.gds"
+synth = "$build/sce_top/synth/sce_top.v"
+def = "$build/sce_top/signoff/final.def"
+gds = "$build/sce_top/signoff/final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -16,15 +20,15 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "sce_slice"
-lef = "build/sce_slice/views/sce_slice.lef"
-gds = "build/sce_slice/signoff/final.gds"
-lib = { slow = "build/sce_slice/views/sce_slice_slow.lib", fast = "build/sce_slice/views/sce_slice_fast.lib", typical = "build/sce_slice/views/sce_slice_typical.lib" }
+lef = "$build/sce_slice/views/sce_slice.lef"
+gds = "$build/sce_slice/signoff/final.gds"
+lib = { slow = "$build/sce_slice/views/sce_slice_slow.lib", fast = "$build/sce_slice/views/sce_slice_fast.lib", typical = "$build/sce_slice/views/sce_slice_typical.lib" }
 
 [[macro]]
 name = "sce_merge"
-lef = "build/sce_merge/views/sce_merge.lef"
-gds = "build/sce_merge/signoff/final.gds"
-lib = { slow = "build/sce_merge/views/sce_merge_slow.lib", fast = "build/sce_merge/views/sce_merge_fast.lib", typical = "build/sce_merge/views/sce_merge_typical.lib" }
+lef = "$build/sce_merge/views/sce_merge.lef"
+gds = "$build/sce_merge/signoff/final.gds"
+lib = { slow = "$build/sce_merge/views/sce_merge_slow.lib", fast = "$build/sce_merge/views/sce_merge_fast.lib", typical = "$build/sce_merge/views/sce_merge_typical.lib" }
 
 [[mode]]
 name = "func"

@@ -9,6 +9,12 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Repair at both corners: hold into the SRAM inputs binds at FF, which the slow corner alone leaves open.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 0.01
 export SDC_FILE = $(PROJECT_DIR)/constraints/sce_merge.sdc
 
 # FLOORPLAN

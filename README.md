@@ -17,31 +17,33 @@ the plan and what covers each.
 
 ## Status
 
-This is the trial netlist: every level is synthesized and placed on its designed
-floorplan, the testbench passes, and nothing is routed yet. The design is **not
-signed off**.
+Every level is synthesized and placed on its designed floorplan by `make`, with
+scan chains stitched, and the testbench passes. The partitions also route to GDS
+(`make sce_slice-route sce_merge-route`); the top is not routed yet. The design
+is **not signed off**. Figures below come from the runs named in the last
+column (records in `runs/`); IR figures rest on the typical-only SRAM views and
+an estimated logic power, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| filter pass, one column, fully active | 512/8 + 24 = 88 cycles | 85 | bench `workload`, commit b162a07 |
-| projection pass, fully active | 256 + 24 = 280 cycles | 274 | bench `workload`, commit b162a07 |
-| two-column pass, fully active | 128 + 24 = 152 cycles | 148 | bench `twocol`, commit b162a07 |
+| filter pass, one column, fully active | 512/8 + 24 = 88 cycles | 85 | bench `workload`, commit 898f158 |
+| projection pass, fully active | 256 + 24 = 280 cycles | 272 | bench `workload`, commit 898f158 |
+| two-column pass, fully active | 128 + 24 = 152 cycles | 148 | bench `twocol`, commit 898f158 |
 | lanes per slice | 6 to 8 | 8 | cycle model, runs/001 |
 | slice cells (synthesis) | estimate 20,000, ceiling 40,000 | 13,179 | runs/002 |
 | merge cells (synthesis) | estimate 24,000, ceiling 48,000 | about 52,000 (over) | runs/002 |
 | top own cells (synthesis) | estimate 9,000, ceiling 18,000 | 10,676 | runs/006 |
-| setup at placement, SS, func | WNS -50 ps or better | slice +66, merge +25, top +32 ps | runs/003, runs/006 |
-| static IR, estimate | top 2.5%, partition 0.5% | top 0.93%, slice 0.37%, merge 0.71% (over) | runs/005 |
+| setup at placement, SS, func | WNS -50 ps or better | slice +107, merge +13, top +33 ps | runs/008, runs/011 |
+| static IR, estimate | top 2.5%, partition 0.5% | top 0.93%, slice 0.46%, merge 0.45% | runs/005, runs/012 |
 | SLVT share | at most 35% | slice 0.9%, merge 6.4%, top 0.8% | runs/003, runs/006 |
 
 Open:
 
 - The merge unit synthesizes to about 52,000 cells against its estimate of
   24,000 and the 48,000 named in its limits (runs/002).
-- The merge unit's early IR drop is 0.71% against its 0.5% share (runs/005).
-- Scan chains are swapped in but not stitched, so the top's floorplan constraint
-  check still stops on scan_out (runs/006).
-- No clock tree, routing, GDS or whole sign-off run yet.
+- The merge unit's mutant score is 25 of 30 against 26 (signoff/pending).
+- The top is placed, not routed. The partitions route to GDS in trial runs, and
+  the slice's first whole sign-off run is in runs/013; no level is signed off.
 
 ## Building
 
@@ -58,6 +60,8 @@ Make `build` a link to a scratch folder first, e.g.
 | `make test` | the CI checks (below) |
 | `make place` | every level through detailed placement |
 | `make sce_slice-place`, `sce_merge-place`, `sce_top-place` | one level |
+| `make sce_slice-route`, `sce_merge-route` | a partition to GDS, with the inputs of a whole sign-off run |
+| `make scan-shift` | the scan shift test of every level's placed netlist |
 | `make early` | the sign-off command's early checks on every level |
 | `make early-ir` | static IR drop on the first floorplans |
 | `make cases` | regenerate `tests/cases/` from the reference model |
