@@ -173,3 +173,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 012-merge-power-grid
+   * - slice routed, whole sign-off
+     - sce_slice
+     - GDS, SIGNOFF PASS
+     - +80.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 2,687.4
+     - -
+     - 013-slice-signoff
