@@ -123,6 +123,32 @@ if {[dict exists $rules utilization]} {
         $utilization $netlist_area $macro_area $core_area $target $placed]
 }
 
+# SLVT SHARE
+# Standard cells of the SLVT flavour over all standard cells, taps and fill aside. The limit is the
+# specification's 35%; SLVT_LIMIT sets another for the check's own test.
+set slvt_limit 35.0
+if {[info exists ::env(SLVT_LIMIT)]} {
+    set slvt_limit $::env(SLVT_LIMIT)
+}
+set all_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [physical $master]} {
+        continue
+    }
+    incr all_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+if {$all_cells == 0} {
+    error "floorplan check: no standard cell to count"
+}
+set slvt_share [expr {100.0 * $slvt_cells / $all_cells}]
+report slvt_share [expr {$slvt_share <= $slvt_limit}] [format "%.1f%% (%d of %d cells), at most %.0f%%" \
+    $slvt_share $slvt_cells $all_cells $slvt_limit]
+
 # MACROS
 if {[dict exists $rules orientations]} {
     set allowed [dict get $rules orientations]

@@ -213,6 +213,13 @@ check-floorplan-selftest: $(sce_slice_RESULTS)/3_place.odb
 	@grep '^MISS max_routing_layer' $(sce_slice_DIR)/selftest/check.log || \
 	    (cat $(sce_slice_DIR)/selftest/check.log; echo "floorplan check: failed, but not on the routing layer"; exit 1)
 	@echo "floorplan check: M6 config refused as it should be"
+	@if ODB=$< CONFIG=flow/sce_slice/config.mk LEVEL=sce_slice SLVT_LIMIT=0 \
+	    $(PNR_RUN) flow/check_floorplan.tcl > $(sce_slice_DIR)/selftest/slvt.log 2>&1; then \
+	    cat $(sce_slice_DIR)/selftest/slvt.log; echo "floorplan check: an SLVT share over its limit passed"; exit 1; \
+	fi
+	@grep '^MISS slvt_share' $(sce_slice_DIR)/selftest/slvt.log || \
+	    (cat $(sce_slice_DIR)/selftest/slvt.log; echo "floorplan check: failed, but not on the SLVT share"; exit 1)
+	@echo "floorplan check: SLVT share over a limit of 0% refused as it should be"
 
 # A slice netlist with two links of chain 1 swapped must fail the shift test on that chain alone.
 .PHONY: scan-shift-selftest

@@ -35,6 +35,7 @@ an estimated logic power, so they are estimates.
 | top own cells (synthesis) | estimate 9,000, ceiling 18,000 | 10,676 | runs/006 |
 | setup at placement, SS, func | WNS -50 ps or better | slice +107, merge +13, top +33 ps | runs/008, runs/011 |
 | static IR, estimate | top 2.5%, partition 0.5% | top 0.93%, slice 0.46%, merge 0.45% | runs/005, runs/012 |
+| whole sign-off, sce_slice | SIGNOFF PASS | SIGNOFF PASS (27 checks), setup +80 ps, hold +8 ps | runs/013, commit 01e519f |
 | SLVT share | at most 35% | slice 0.9%, merge 6.4%, top 0.8% | runs/003, runs/006 |
 
 Open:
@@ -42,8 +43,11 @@ Open:
 - The merge unit synthesizes to about 52,000 cells against its estimate of
   24,000 and the 48,000 named in its limits (runs/002).
 - The merge unit's mutant score is 25 of 30 against 26 (signoff/pending).
-- The top is placed, not routed. The partitions route to GDS in trial runs, and
-  the slice's first whole sign-off run is in runs/013; no level is signed off.
+- The slice is signed off on its own (runs/013). The merge unit routes to GDS
+  but has no whole sign-off yet, and the top is placed, not routed, so the
+  design as a whole is not signed off.
+- No flat timing across the hierarchy, clock tree at the top, B0 ECO or RTL
+  freeze yet.
 
 ## Building
 
