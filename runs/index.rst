@@ -184,3 +184,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - 2,687.4
      - -
      - 013-slice-signoff
+   * - mutants, stronger cases
+     - sce_merge, sce_top
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 014-mutants
