@@ -1,9 +1,9 @@
 Slice routed and signed off
 ===========================
 
-Runs: ``make BUILD_DIR=build/lead/route sce_slice-route`` (synthesis to GDS in
+Runs: ``make BUILD_DIR=<folder> sce_slice-route`` in a build folder of its own (synthesis to GDS in
 under two minutes on four to six threads), then ``signoff run
-signoff/sce_slice.toml -D build=build/lead/route``, twice.
+signoff/sce_slice.toml -D build=<folder>``, twice.
 
 The first whole run, on the flow of commit 23b5faf with the slow corner alone,
 passed 25 checks and failed three:
