@@ -78,6 +78,11 @@ nothing, an illegal macro or an unconnected supply; the equivalence of the place
 slice netlist to the RTL; the early sign-off checks on every level; and the
 floorplan check of the placed partitions.
 
+`make test` took 14 min 44 s from a fresh clone with an empty build folder
+(commit 7757fe8), with the pending rows of `signoff/pending` reported as open.
+The sign-off command's mutant runner once failed to start a bench script with
+"Text file busy" in such a run; it did not recur, and nothing works round it.
+
 ## Layout of the repository
 
 | folder | contents |
