@@ -195,3 +195,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 014-mutants
+   * - merge routed, first whole sign-off
+     - sce_merge
+     - GDS, sign-off failed
+     - +25 (flow)
+     - 0
+     - -8.9 (FF)
+     - 0
+     - 0
+     - -
+     - -
+     - 015-merge-first-signoff

@@ -43,9 +43,10 @@ Open:
 - The merge unit synthesizes to about 52,000 cells against its estimate of
   24,000 and the 48,000 named in its limits (runs/002).
 - The merge unit's mutant score is 25 of 30 against 26 (signoff/pending).
-- The slice is signed off on its own (runs/013). The merge unit routes to GDS
-  but has no whole sign-off yet, and the top is placed, not routed, so the
-  design as a whole is not signed off.
+- The slice is signed off on its own (runs/013). The merge unit routes to GDS,
+  and its first whole sign-off run failed on 44 slew misses at SS, one 9 ps hold
+  miss on a scan input and a memory kill in the RTL comparison (runs/015). The
+  top is placed, not routed, so the design as a whole is not signed off.
 - No flat timing across the hierarchy, clock tree at the top, B0 ECO or RTL
   freeze yet.
 
