@@ -447,6 +447,34 @@ egress and ingest handshakes are cleared. A beat that was offered but not taken 
 lost, and the host starts again with a config packet. The contents of the column
 banks, the selection macros and the partial-output banks are kept.
 
+Each partition takes the reset at its own rst_n port. The control outputs below
+are 0 or 1 in every cycle from the one given, whatever state the flops and SRAMs
+start in and whatever the data inputs carry while no transfer is offered.
+Cycles are counted from the first clock edge that samples rst_n low at the level's
+port, so cycle 1 follows that edge. The slice is two cycles later because its
+gated flops see the reset only once its root clock gate has opened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - control outputs
+     - known from cycle
+   * - sce_top
+     - ingest_tready, egress_tvalid, egress_tuser, egress_tlast, sb_done, sb_irq
+     - 1
+   * - sce_merge
+     - pass_done, mask_credit, selw_valid, sN_pass_valid, sN_idx_valid, pout_valid
+     - 1
+   * - sce_slice
+     - res_valid
+     - 3
+
+The data outputs (egress_tdata, res_row, res_data, res_bit, selw_index,
+selw_data, the sN_pass fields other than sN_pass_valid, sN_idx_row, sN_idx_pred
+and pout_data) can stay unknown after a reset until a transfer writes them. So
+can scan_out, which shows the last flop of each chain.
+
 Timing of the figures
 ~~~~~~~~~~~~~~~~~~~~~
 

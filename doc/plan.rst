@@ -187,6 +187,24 @@ own chains scan_in[23:20]; scan_out follows the same order. The scan flops have
 only an inverted output, so a chain of odd length inverts. A slice chain holds
 about 928 flops, a merge chain 2,146 and a top chain 760 (run record 008).
 
+Reset check
+~~~~~~~~~~~
+
+``make reset-check`` simulates each level's placed netlist in four states, the
+top together with its partitions' own netlists, so that every flop and SRAM
+output starts unknown. After three cycles with rst_n high, rst_n is held low for
+exactly ``RESET_MIN_CYCLES`` and the run goes on for 128 cycles after release,
+with scan_en and every valid and request input low and every data input unknown.
+A second copy of the level is offered one transfer right after release, with its
+data unknown: a beat in the header position with tuser low at the top (the start
+of a rejected batch, whatever tdata holds), a load beat in the slice and a pass
+start in the merge unit. The check fails if a control output listed in the
+interface note's Reset section is unknown in any cycle from the one given there,
+and it names the output and the cycle. ``make reset-check-selftest`` takes the
+reset away from the flop behind the slice's res_valid[0] and passes only if the
+check then fails on that output alone. Setting ``<level>_RESET_NETLISTS`` runs
+the check on the routed netlists.
+
 Synchronizers
 ~~~~~~~~~~~~~
 

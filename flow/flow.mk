@@ -70,6 +70,13 @@ scan_shift = status=0; \
     -DSCAN_DUT=$(1) -DSCAN_CHAINS=$(2) +chains=$(4) > $(5) 2>&1 || status=$$?; \
     grep '^scan:' $(5); test $$status -eq 0 && grep -q '^scan: all $(2) chains shift' $(5) || (tail -3 $(5); exit 1)
 
+# RESET CHECK
+# $(call reset_check,LEVEL,NETLISTS,LOG) passes only if every control output of the level is known after reset.
+reset_check = status=0; \
+    $(SIMULATE_NETLIST) -f $(CELL_MODELS) $(MACRO_MODELS) rtl/sce_pkg.sv $(2) tests/reset/reset_tb.sv --top reset_tb \
+    -DRESET_$(1) > $(3) 2>&1 || status=$$?; \
+    grep '^reset:' $(3); test $$status -eq 0 && grep -q '^reset: $(1) all [0-9]* control outputs known' $(3) || (tail -3 $(3); exit 1)
+
 # PARTITION FLOW
 # Each stage has a stamp of its inputs' content, and its result depends on that stamp alone.
 define partition_flow
@@ -160,6 +167,16 @@ $$($(1)_DIR)/scan/$(1).v: $$($(1)_RESULTS)/3_place.odb $$($(1)_DIR)/scan/chains.
 $(1)-scan-shift: $$($(1)_DIR)/scan/$(1).v $$($(1)_DIR)/scan/chains.txt $(CELL_MODELS) tests/scan/scan_tb.sv
 	$$(call scan_shift,$(1),4,$$<,$$($(1)_DIR)/scan/chains.txt,$$($(1)_DIR)/scan/shift.log)
 
+# RESET CHECK
+# The placed netlist of the scan shift test by default. Setting $(1)_RESET_NETLISTS runs the check on
+# another, such as the routed 6_final.v.
+$(1)_RESET_NETLISTS ?= $$($(1)_DIR)/scan/$(1).v
+
+.PHONY: $(1)-reset-check
+$(1)-reset-check: $$($(1)_RESET_NETLISTS) $(CELL_MODELS) tests/reset/reset_tb.sv
+	@mkdir -p $$($(1)_DIR)/reset
+	$$(call reset_check,$(1),$$($(1)_RESET_NETLISTS),$$($(1)_DIR)/reset/reset.log)
+
 $$($(1)_DIR)/stamps/synth_report.sha: $$($(1)_RESULTS)/1_synth.odb FORCE
 	@flow/stamp.sh $$@ "$(TOOL_VERSIONS)" $$< flow/cell_counts.tcl
 
@@ -234,6 +251,23 @@ scan-shift-selftest: $(sce_slice_RESULTS)/3_place.odb $(sce_slice_DIR)/scan/chai
 	@grep -q 'scan: 1 of 4 chains fail' $(sce_slice_DIR)/scan/selftest/shift.log || \
 	    (grep 'scan:' $(sce_slice_DIR)/scan/selftest/shift.log; echo "scan shift: failed, but not on chain 1 alone"; exit 1)
 	@echo "scan shift: the broken chain was caught"
+
+# A slice netlist whose res_valid[0] flop has lost its reset must fail the reset check on that output alone.
+RESET_SELFTEST_DIR := $(sce_slice_DIR)/reset/selftest
+
+.PHONY: reset-check-selftest
+reset-check-selftest: $(sce_slice_RESULTS)/3_place.odb $(CELL_MODELS) tests/reset/reset_tb.sv tests/reset/break_reset.tcl
+	@mkdir -p $(RESET_SELFTEST_DIR)
+	ODB=$< OUTPUT='res_valid[0]' NETLIST=$(RESET_SELFTEST_DIR)/sce_slice.v $(PNR_RUN) tests/reset/break_reset.tcl \
+	    > $(RESET_SELFTEST_DIR)/break.log 2>&1 || (tail -20 $(RESET_SELFTEST_DIR)/break.log; exit 1)
+	@grep '^break reset:' $(RESET_SELFTEST_DIR)/break.log
+	@if $(call reset_check,sce_slice,$(RESET_SELFTEST_DIR)/sce_slice.v,$(RESET_SELFTEST_DIR)/reset.log); then \
+	    echo "reset check: the broken netlist passed"; exit 1; \
+	fi
+	@grep -q '^reset: sce_slice res_valid\[0\] unknown in cycle' $(RESET_SELFTEST_DIR)/reset.log && \
+	    grep -q 'reset: sce_slice 1 of [0-9]* control outputs unknown after reset' $(RESET_SELFTEST_DIR)/reset.log || \
+	    (echo "reset check: failed, but not on res_valid[0] alone"; exit 1)
+	@echo "reset check: the flop without reset was caught"
 
 # PICTURES
 # Drawn by openroad from DEF. The congestion map is openroad's own global route of the merge unit after the

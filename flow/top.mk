@@ -105,6 +105,17 @@ sce_top-scan-shift: $(SCAN_TOP_NETLISTS) $(sce_top_DIR)/scan/chains.txt $(CELL_M
 
 scan-shift: sce_slice-scan-shift sce_merge-scan-shift sce_top-scan-shift
 
+# RESET CHECK
+# The top's netlist with the partitions' own, as for the scan shift test.
+sce_top_RESET_NETLISTS ?= $(SCAN_TOP_NETLISTS)
+
+.PHONY: sce_top-reset-check reset-check
+sce_top-reset-check: $(sce_top_RESET_NETLISTS) $(CELL_MODELS) tests/reset/reset_tb.sv
+	@mkdir -p $(sce_top_DIR)/reset
+	$(call reset_check,sce_top,$(sce_top_RESET_NETLISTS),$(sce_top_DIR)/reset/reset.log)
+
+reset-check: sce_slice-reset-check sce_merge-reset-check sce_top-reset-check
+
 # EARLY IR DROP
 # Static drop on each level's first floorplan at the typical corner (0.7 V), against its share of the
 # specification's 3%. SRAM power is the specification's figure. Logic power is the vectorless estimate at
