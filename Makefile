@@ -22,7 +22,7 @@ designs:
 	python3 flow/write_designs.py
 
 # FUNCTION
-# The bench and the mutants at every level; a partition is tested where it stands in the top.
+# The bench, coverage and mutants at every level; a partition is tested where it stands in the top.
 FUNCTION_CHECKS ?= lock,design,bench
 function: $(foreach level,$(LEVELS),function-$(level))
 
@@ -44,7 +44,7 @@ place: sce_slice-place sce_merge-place sce_top-place
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side: make -j4 ci.
-FUNCTION_CHECKS_CI := lock,design,bench,mutants
+FUNCTION_CHECKS_CI := lock,design,bench,coverage,mutants
 
 ci-function:
 	$(MAKE) --no-print-directory function FUNCTION_CHECKS=$(FUNCTION_CHECKS_CI)
@@ -53,5 +53,6 @@ ci-layout: ci-slice-place ci-slice-equivalence ci-scan ci-floorplan early
 
 ci: model-check ci-function ci-layout
 
+# The top is placed against views of the placed partitions, so that CI routes nothing.
 test:
-	$(MAKE) --no-print-directory -j4 ci
+	$(MAKE) --no-print-directory -j4 ci VIEW_STAGE=place

@@ -6,7 +6,12 @@ sce_top_RTL ?= rtl/sce_pkg.sv rtl/sce_clock_gate.sv rtl/sce_sram_256x64.sv $(sor
 sce_top_FLOW_FILES := flow/flow.mk flow/top.mk flow/sce_top/config.mk $(wildcard flow/sce_top/*.tcl) $(wildcard flow/*.tcl) tools/tools.mk
 
 # PARTITION VIEWS
-# Each partition's LEF and its Liberty at the three corners, written from its placed database.
+# Each partition's LEF and its Liberty at the three corners, written from its routed database with its
+# extracted parasitics. VIEW_STAGE=place writes them from the placed database, which lets the top be
+# placed without routing the partitions first.
+VIEW_STAGE ?= final
+VIEW_ODB = $($(1)_RESULTS)/$(if $(filter place,$(VIEW_STAGE)),3_place,6_final).odb
+VIEW_SPEF = $(if $(filter place,$(VIEW_STAGE)),,$($(1)_RESULTS)/6_final.spef)
 TOP_PARTITIONS := sce_slice sce_merge
 TOP_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIEW_LIBERTY_slow := $(SYNTH_LIBERTY)
@@ -14,9 +19,9 @@ VIEW_LIBERTY_typical := $(subst _SS_,_TT_,$(SYNTH_LIBERTY))
 VIEW_LIBERTY_fast := $(subst _SS_,_FF_,$(SYNTH_LIBERTY))
 
 define partition_view
-$(BUILD_DIR)/$(1)/views/$(1)_$(2).lib: $$($(1)_RESULTS)/3_place.odb flow/sce_top/views.tcl constraints/$(1).sdc
+$(BUILD_DIR)/$(1)/views/$(1)_$(2).lib: $(call VIEW_ODB,$(1)) flow/sce_top/views.tcl constraints/$(1).sdc
 	@mkdir -p $$(@D)
-	ODB=$$< SDC=constraints/$(1).sdc LIBERTY="$$(VIEW_LIBERTY_$(2))" LEVEL=$(1) CORNER=$(2) OUT=$$(@D) \
+	ODB=$$< SPEF="$(call VIEW_SPEF,$(1))" SDC=constraints/$(1).sdc LIBERTY="$$(VIEW_LIBERTY_$(2))" LEVEL=$(1) CORNER=$(2) OUT=$$(@D) \
 	WRITE_LEF=$(if $(filter slow,$(2)),1,0) RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	$(PNR_RUN) flow/sce_top/views.tcl > $$(@D)/$(1)_$(2).log 2>&1 || (tail -30 $$(@D)/$(1)_$(2).log; exit 1)
 endef
@@ -27,12 +32,15 @@ $(foreach partition,$(TOP_PARTITIONS),$(eval $(BUILD_DIR)/$(partition)/views/$(p
 
 PARTITION_LEFS := $(foreach partition,$(TOP_PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition).lef)
 PARTITION_LIBS := $(foreach partition,$(TOP_PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition)_slow.lib)
+PARTITION_FAST_LIBS := $(foreach partition,$(TOP_PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition)_fast.lib)
+PARTITION_GDS := $(foreach partition,$(TOP_PARTITIONS),$(BUILD_DIR)/$(partition)/signoff/final.gds)
 PARTITION_VIEW_FILES := $(PARTITION_LEFS) $(foreach partition,$(TOP_PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(partition)/views/$(partition)_$(corner).lib))
 TOP_LIBERTY := $(filter-out %fakeram7_256x32.lib,$(SYNTH_LIBERTY)) $(TOP_LIB_DIR)/fakeram_256x64.lib $(PARTITION_LIBS)
 
 sce_top_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/sce_top/config.mk) WORK_HOME=$(abspath $(sce_top_DIR)) \
     PARTITION_LEFS="$(abspath $(PARTITION_LEFS))" PARTITION_LIBS="$(abspath $(PARTITION_LIBS))" \
+    PARTITION_FAST_LIBS="$(abspath $(PARTITION_FAST_LIBS))" PARTITION_GDS="$(abspath $(PARTITION_GDS))" \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 # SYNTHESIS
@@ -68,6 +76,36 @@ $(sce_top_DIR)/stamps/place.sha: $(sce_top_RESULTS)/2_floorplan.odb FORCE
 
 $(sce_top_RESULTS)/3_place.odb: $(sce_top_DIR)/stamps/place.sha
 	for step in $(PLACE_STEPS); do $(sce_top_ORFS) do-$$step || exit 1; done
+
+$(sce_top_DIR)/stamps/cts.sha: $(sce_top_RESULTS)/3_place.odb FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $< $(sce_top_FLOW_FILES)
+
+$(sce_top_RESULTS)/4_cts.odb: $(sce_top_DIR)/stamps/cts.sha
+	for step in $(CTS_STEPS); do $(sce_top_ORFS) do-$$step || exit 1; done
+
+$(sce_top_DIR)/stamps/grt.sha: $(sce_top_RESULTS)/4_cts.odb FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $< $(sce_top_FLOW_FILES)
+
+$(sce_top_RESULTS)/5_1_grt.odb: $(sce_top_DIR)/stamps/grt.sha
+	rm -f $(sce_top_DIR)/reports/asap7/sce_top/base/congestion*.rpt
+	for step in $(GRT_STEPS); do $(sce_top_ORFS) do-$$step || exit 1; done
+
+# The GDS merge takes the partitions' own GDS, so a new partition layout reroutes nothing but is merged again.
+$(sce_top_DIR)/stamps/route.sha: $(sce_top_RESULTS)/5_1_grt.odb FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $< $(sce_top_FLOW_FILES) $(PARTITION_GDS)
+
+$(sce_top_RESULTS)/6_final.odb: $(sce_top_DIR)/stamps/route.sha
+	for step in $(ROUTE_STEPS); do $(sce_top_ORFS) do-$$step || exit 1; done
+
+$(sce_top_DIR)/signoff/final.def: $(sce_top_RESULTS)/6_final.odb flow/write_def.tcl
+	@mkdir -p $(@D)
+	ODB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	cp $(sce_top_RESULTS)/6_final.gds $(sce_top_DIR)/signoff/final.gds
+
+.PHONY: sce_top-cts sce_top-grt sce_top-route
+sce_top-cts: $(sce_top_RESULTS)/4_cts.odb
+sce_top-grt: $(sce_top_RESULTS)/5_1_grt.odb
+sce_top-route: $(sce_top_DIR)/signoff/final.def
 
 # REPORTS
 $(sce_top_DIR)/reports/place.txt: $(sce_top_RESULTS)/3_place.odb flow/report_place.tcl constraints/sce_top.sdc

@@ -14,7 +14,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 0.01
+# Sign-off's own extraction read hold 20 ps worse than the flow's on a port path, and flat timing
+# reads a block's hold a few ps worse again, so hold is repaired to 25 ps.
+export HOLD_SLACK_MARGIN = 0.025
 export SDC_FILE = $(PROJECT_DIR)/constraints/sce_merge.sdc
 
 # FLOORPLAN
@@ -40,6 +42,11 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
 # The west edge carries 2,155 pins, more than every second M4 track can hold, so pins may take every track.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# DESIGN REPAIR
+# Routed nets ended up to 15% over the slew limit that repair had met on estimates, so it keeps 20% clear.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55

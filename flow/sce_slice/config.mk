@@ -14,7 +14,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 0.01
+# Sign-off's own extraction read hold 20 ps worse than the flow's on a port path, and flat timing
+# reads a block's hold a few ps worse again, so hold is repaired to 25 ps.
+export HOLD_SLACK_MARGIN = 0.025
 export SDC_FILE = $(PROJECT_DIR)/constraints/sce_slice.sdc
 
 # FLOORPLAN
@@ -37,6 +39,11 @@ export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+
+# DESIGN REPAIR
+# Routed nets ended up to 15% over the slew limit that repair had met on estimates, so it keeps 20% clear.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

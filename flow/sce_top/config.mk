@@ -11,6 +11,13 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_LEFS)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_LIBS)
 export SDC_FILE = $(PROJECT_DIR)/constraints/sce_top.sdc
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+
+# Repair at both corners, with the partitions' fast views beside the slow ones.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_FAST_LIBS)
+export HOLD_SLACK_MARGIN = 0.025
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/sce_top/floorplan.tcl
@@ -42,3 +49,17 @@ export TNS_END_PERCENT = 100
 # Stitched by location once global placement has put the flops down.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 20 21 22 23
+
+# DESIGN REPAIR
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# CLOCK TREE
+# The tree balances the partitions' clock pins with the insertion delay that their views give. Timing
+# is repaired in the hook, once the port budgets have been read against the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export LEVEL_SDC = $(PROJECT_DIR)/constraints/sce_top.sdc
+
+# ROUTING
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl

@@ -19,10 +19,20 @@ foreach line [split $text \n] {
     }
 }
 close $sink
-read_sdc $copy
 
-source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+# PARASITICS AND CLOCKS
+# A routed partition brings its extracted parasitics and its tree, whose insertion delay goes into the
+# model as the clock pin's tree path, so that the top's tree can balance against it.
+if {$::env(SPEF) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $copy
+    read_spef $::env(SPEF)
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $copy
+    source $::env(RC_SCRIPT)
+    estimate_parasitics -placement
+}
 
 # TIMING VIEW
 # One corner a session, so that no corner's clock-to-output leaks into another's view.
