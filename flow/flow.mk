@@ -4,6 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build
 FLOW_PARTITIONS := sce_slice sce_merge
 
+# The placer and router give other results on another thread count, so each level's is fixed.
+LAYOUT_THREADS := 4
+
 # LIBRARIES
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VTS := LVT RVT SLVT
@@ -82,10 +85,10 @@ reset_check = status=0; \
 define partition_flow
 $(1)_DIR := $(BUILD_DIR)/$(1)
 $(1)_RESULTS := $$($(1)_DIR)/results/asap7/$(1)/base
-$(1)_FLOW_FILES := flow/flow.mk flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(STAGE_HOOKS) tools/tools.mk
+$(1)_FLOW_FILES := flow/flow.mk flow/$(1)/config.mk $(filter-out flow/$(1)/eco%,$(wildcard flow/$(1)/*.tcl)) $(STAGE_HOOKS) tools/tools.mk
 $(1)_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $$($(1)_DIR)) \
-    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 $$($(1)_DIR)/stamps/synth.sha: FORCE
 	@flow/stamp.sh $$@ "$(TOOL_VERSIONS) $(SYNTH_EFFORT) $$($(1)_KEEP)" $$($(1)_RTL) constraints/$(1).sdc $(SYNTH_SCRIPT) $(SYNTH_LIBERTY)
@@ -98,7 +101,7 @@ $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/stamps/synth.sha
 	$(SYNTHESIZE) > $$(@D)/synth.log 2>&1 || (tail -30 $$(@D)/synth.log; exit 1)
 
 $$($(1)_DIR)/stamps/netlist.sha: $$($(1)_DIR)/synth/$(1).v FORCE
-	@flow/stamp.sh $$@ "$(TOOL_VERSIONS)" $$< constraints/$(1).sdc $$($(1)_FLOW_FILES)
+	@flow/stamp.sh $$@ "$(TOOL_VERSIONS) threads $(LAYOUT_THREADS)" $$< constraints/$(1).sdc $$($(1)_FLOW_FILES)
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_DIR)/stamps/netlist.sha
 	@mkdir -p $$(@D)

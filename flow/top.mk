@@ -37,11 +37,12 @@ PARTITION_GDS := $(foreach partition,$(TOP_PARTITIONS),$(BUILD_DIR)/$(partition)
 PARTITION_VIEW_FILES := $(PARTITION_LEFS) $(foreach partition,$(TOP_PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(partition)/views/$(partition)_$(corner).lib))
 TOP_LIBERTY := $(filter-out %fakeram7_256x32.lib,$(SYNTH_LIBERTY)) $(TOP_LIB_DIR)/fakeram_256x64.lib $(PARTITION_LIBS)
 
+TOP_LAYOUT_THREADS := 8
 sce_top_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/sce_top/config.mk) WORK_HOME=$(abspath $(sce_top_DIR)) \
     PARTITION_LEFS="$(abspath $(PARTITION_LEFS))" PARTITION_LIBS="$(abspath $(PARTITION_LIBS))" \
     PARTITION_FAST_LIBS="$(abspath $(PARTITION_FAST_LIBS))" PARTITION_GDS="$(abspath $(PARTITION_GDS))" \
-    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_LAYOUT_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 # SYNTHESIS
 # The partitions are cells of their slow Liberty here, so the top's netlist holds only its own logic.
@@ -57,7 +58,7 @@ $(sce_top_DIR)/synth/sce_top.v: $(sce_top_DIR)/stamps/synth.sha
 
 # LAYOUT
 $(sce_top_DIR)/stamps/netlist.sha: $(sce_top_DIR)/synth/sce_top.v FORCE
-	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" $< constraints/sce_top.sdc $(sce_top_FLOW_FILES) $(PARTITION_VIEW_FILES)
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) threads $(TOP_LAYOUT_THREADS)" $< constraints/sce_top.sdc $(sce_top_FLOW_FILES) $(PARTITION_VIEW_FILES)
 
 $(sce_top_RESULTS)/1_synth.odb: $(sce_top_DIR)/stamps/netlist.sha
 	@mkdir -p $(@D)
@@ -190,3 +191,4 @@ TOP_LEFS = $(LAYOUT_LEFS) $(ASAP7_LEF_DIR)/fakeram_256x64.lef $(PARTITION_LEFS)
 sce_top-check-floorplan: $(sce_top_DIR)/reports/place.txt
 	DEF=$(sce_top_DIR)/reports/3_place.def LEFS="$(TOP_LEFS)" CONFIG=flow/sce_top/config.mk LEVEL=sce_top \
 	$(PNR_RUN) flow/check_floorplan.tcl
+
