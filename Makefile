@@ -57,3 +57,26 @@ ci: model-check ci-function ci-layout
 # The top is placed against views of the placed partitions, so that CI routes nothing.
 test:
 	$(MAKE) --no-print-directory -j4 ci VIEW_STAGE=place
+
+# SIGN-OFF
+# Every level from its RTL to GDS, then the sign-off command at every level, one run at a time, and the
+# project's own checks on the routed levels. A failed step does not stop the next, and the last line names
+# every step that failed.
+SIGNOFF_RUNS := $(foreach level,$(LEVELS),signoff-$(level))
+SIGNOFF_OWN := routed-check-floorplan routed-scan-shift routed-reset-check flat-timing clock-report
+SIGNOFF_SELFTESTS := check-floorplan-selftest scan-shift-selftest reset-check-selftest flat-timing-selftest
+
+.PHONY: layout signoff $(SIGNOFF_RUNS)
+layout:
+	$(MAKE) --no-print-directory -j2 sce_slice-route sce_merge-route
+	$(MAKE) --no-print-directory sce_top-route
+
+$(SIGNOFF_RUNS): signoff-%:
+	signoff run signoff/$*.toml --record --out $(BUILD_DIR)/signoff/$*.full
+
+signoff: layout
+	@failed=; for step in $(SIGNOFF_RUNS) $(SIGNOFF_OWN) $(SIGNOFF_SELFTESTS); do \
+	    echo "make signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAILED$$failed"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS at every level, and every own check passed"

@@ -78,3 +78,37 @@ flat-timing-selftest: $(FLAT_INPUTS) flow/checks/flat_timing.tcl constraints/sce
 	@grep '^flat: SS func FAIL link' $(FLAT_SELFTEST_DIR)/link.log || \
 	    (tail -20 $(FLAT_SELFTEST_DIR)/link.log; echo "flat timing: failed, but not on the link"; exit 1)
 	@echo "flat timing: missing parasitics and a missing netlist refused as they should be"
+
+# ROUTED LEVELS
+# make signoff runs the project's own checks on each level's routed database, which holds the scan flops'
+# hold buffers and the cells that repair added after placement.
+define routed_checks
+$$($(1)_DIR)/routed/$(1).v: $$($(1)_RESULTS)/6_final.odb $(2) tests/scan/netlist.tcl
+	@mkdir -p $$(@D)
+	ODB=$$< RECORD=$(2) NETLIST=$$@ $(PNR_RUN) tests/scan/netlist.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+
+.PHONY: $(1)-check-floorplan-routed
+$(1)-check-floorplan-routed: $$($(1)_DIR)/signoff/final.def
+	$(3) CONFIG=flow/$(1)/config.mk LEVEL=$(1) $(PNR_RUN) flow/check_floorplan.tcl
+endef
+
+$(eval $(call routed_checks,sce_slice,$(sce_slice_DIR)/scan/chains.txt,ODB=$(sce_slice_RESULTS)/6_final.odb))
+$(eval $(call routed_checks,sce_merge,$(sce_merge_DIR)/scan/chains.txt,ODB=$(sce_merge_RESULTS)/6_final.odb))
+$(eval $(call routed_checks,sce_top,$(sce_top_DIR)/reports/asap7/sce_top/base/scan_chains.txt,DEF=$(sce_top_DIR)/signoff/final.def LEFS="$(TOP_LEFS)"))
+
+ROUTED_TOP_NETLISTS := $(foreach level,sce_top $(TOP_PARTITIONS),$(BUILD_DIR)/$(level)/routed/$(level).v)
+
+.PHONY: routed-scan-shift routed-reset-check routed-check-floorplan
+routed-scan-shift: $(ROUTED_TOP_NETLISTS) $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/scan/chains.txt) \
+    $(CELL_MODELS) tests/scan/scan_tb.sv
+	@mkdir -p $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/routed)
+	$(call scan_shift,sce_slice,4,$(sce_slice_DIR)/routed/sce_slice.v,$(sce_slice_DIR)/scan/chains.txt,$(sce_slice_DIR)/routed/shift.log)
+	$(call scan_shift,sce_merge,4,$(sce_merge_DIR)/routed/sce_merge.v,$(sce_merge_DIR)/scan/chains.txt,$(sce_merge_DIR)/routed/shift.log)
+	$(call scan_shift,sce_top,24,$(ROUTED_TOP_NETLISTS),$(sce_top_DIR)/scan/chains.txt,$(sce_top_DIR)/routed/shift.log)
+
+routed-reset-check: $(ROUTED_TOP_NETLISTS) $(CELL_MODELS) tests/reset/reset_tb.sv
+	$(call reset_check,sce_slice,$(sce_slice_DIR)/routed/sce_slice.v,$(sce_slice_DIR)/routed/reset.log)
+	$(call reset_check,sce_merge,$(sce_merge_DIR)/routed/sce_merge.v,$(sce_merge_DIR)/routed/reset.log)
+	$(call reset_check,sce_top,$(ROUTED_TOP_NETLISTS),$(sce_top_DIR)/routed/reset.log)
+
+routed-check-floorplan: $(foreach level,$(LEVELS),$(level)-check-floorplan-routed)
