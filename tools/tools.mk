@@ -11,6 +11,10 @@ PNR_EXE := /usr/local/bin/laypnr
 PNR_THREADS ?= 4
 PNR_RUN = $(PNR_EXE) -exit -no_init -no_splash -threads $(PNR_THREADS)
 
+# The top's clock tree. At the default skew limit the top's registers came 100 to 150 ps after the
+# slices' own, by the slices' views, and hold repair put 2,431 buffers on the paths out of them.
+TOP_CTS_ARGS := -max_skew 60
+
 # EQUIVALENCE
 # The job file is written by tools/eqcheck.sh, beside the reference it makes from the RTL.
 EQUIVALENCE := tools/eqcheck.sh
