@@ -42,7 +42,8 @@ sce_top_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/sce_top/config.mk) WORK_HOME=$(abspath $(sce_top_DIR)) \
     PARTITION_LEFS="$(abspath $(PARTITION_LEFS))" PARTITION_LIBS="$(abspath $(PARTITION_LIBS))" \
     PARTITION_FAST_LIBS="$(abspath $(PARTITION_FAST_LIBS))" PARTITION_GDS="$(abspath $(PARTITION_GDS))" \
-    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_LAYOUT_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_LAYOUT_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+    CTS_ARGS="$(TOP_CTS_ARGS)"
 
 # SYNTHESIS
 # The partitions are cells of their slow Liberty here, so the top's netlist holds only its own logic.

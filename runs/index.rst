@@ -206,3 +206,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 015-merge-first-signoff
+   * - top routed
+     - sce_top
+     - GDS (flow report, SS and FF)
+     - +10.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - -
+     - -
+     - 016-top-route

@@ -57,9 +57,12 @@ export CAP_MARGIN = 20
 # CLOCK TREE
 # The tree balances the partitions' clock pins with the insertion delay that their views give. Timing
 # is repaired in the hook, once the port budgets have been read against the tree.
+# The tree's options come from the tool layer's TOP_CTS_ARGS (runs/016).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/sce_top.sdc
 
 # ROUTING
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/sce_top/level_sdc.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/sce_top/final_report.tcl

@@ -30,16 +30,16 @@ set die_top [expr {double([$die yMax]) / $dbu}]
 # 2 and 3 in the north row, all R0 so that their load pins face west and their rows east. The channels
 # are rounded down to the site and row grid, so neither exceeds the allowed width.
 lassign [master_size sce_slice] slice_width slice_height
-set north_y [snap_down [expr {$core_top - $halo - $slice_height - $core_y}] $row]
-set south_y [snap_up [expr {$north_y - $channel - $slice_height}] $row]
-set west_x [snap_up $strip $site]
-set east_x [snap_down [expr {$strip + $slice_width + $channel}] $site]
+set north_y [snap_down [expr {$core_top - $halo - $slice_height}] $macro_grid_y]
+set south_y [snap_up [expr {$north_y - $channel - $slice_height}] $macro_grid_y]
+set west_x [snap_up [expr {$core_x + $strip}] $macro_grid_x]
+set east_x [snap_down [expr {$west_x + $slice_width + $channel}] $macro_grid_x]
 foreach slice [instances_of sce_slice 4] index {0 1 2 3} {
-    set x [expr {$core_x + ($index % 2 ? $east_x : $west_x)}]
-    set y [expr {$core_y + ($index / 2 ? $north_y : $south_y)}]
+    set x [expr {$index % 2 ? $east_x : $west_x}]
+    set y [expr {$index / 2 ? $north_y : $south_y}]
     place_macro -macro_name [$slice getName] -location [list $x $y] -orientation R0 -exact
 }
-set slices_right [expr {$core_x + $east_x + $slice_width}]
+set slices_right [expr {$east_x + $slice_width}]
 puts [format "macro placement: channels of %.3f um between the slice columns and %.3f um between the rows" \
     [expr {$east_x - $west_x - $slice_width}] [expr {$north_y - $south_y - $slice_height}]]
 
@@ -47,8 +47,8 @@ puts [format "macro placement: channels of %.3f um between the slice columns and
 # Against the east edge of the core, its top on the south edge of the keep-out.
 lassign [master_size sce_merge] merge_width merge_height
 set merge [instances_of sce_merge 1]
-set merge_x [expr {$core_x + [snap_down [expr {$core_right - $merge_width - $core_x}] $site]}]
-set merge_y [expr {$core_y + [snap_down [expr {$die_top - $keepout - $merge_height - $core_y}] $row]}]
+set merge_x [snap_down [expr {$core_right - $merge_width}] $macro_grid_x]
+set merge_y [snap_down [expr {$die_top - $keepout - $merge_height}] $macro_grid_y]
 if {$merge_y < $core_y + $egress} {
     error "macro placement: the merge unit leaves [format %.2f [expr {$merge_y - $core_y}]] um for the egress band"
 }
@@ -59,7 +59,7 @@ place_macro -macro_name [$merge getName] -location [list $merge_x $merge_y] -ori
 # Their backs block M1 to M4, so they stand clear of the east-edge pins of slices 1 and 3, each as near
 # the middle of the merge unit as the free spans allow.
 lassign [master_size fakeram_256x64] sram_width sram_height
-set sram_x [expr {$core_x + [snap_up [expr {$slices_right + $sram_gap - $core_x}] $site]}]
+set sram_x [snap_up [expr {$slices_right + $sram_gap}] $macro_grid_x]
 set middle [expr {$merge_y + $merge_height / 2}]
 
 set slice_master [[ord::get_db] findMaster sce_slice]
@@ -78,7 +78,7 @@ foreach mterm [$slice_master getMTerms] {
 
 set spans [list [list [expr {$core_y + $halo}] [expr {$core_top - $halo}]]]
 foreach index {1 3} {
-    set slice_y [expr {$core_y + ($index / 2 ? $north_y : $south_y)}]
+    set slice_y [expr {$index / 2 ? $north_y : $south_y}]
     set low [expr {$slice_y + $pin_low - $halo}]
     set high [expr {$slice_y + $pin_high + $halo}]
     set cut {}
@@ -102,12 +102,12 @@ foreach sram [instances_of fakeram_256x64 2] {
     set best ""
     foreach span $spans {
         lassign $span from to
-        set from [expr {$core_y + [snap_up [expr {$from - $core_y}] $row]}]
+        set from [snap_up $from $macro_grid_y]
         if {$to - $from < $sram_height} {
             continue
         }
         set y [expr {max($from, min($to - $sram_height, $middle - $sram_height / 2))}]
-        set y [expr {$core_y + [snap_down [expr {$y - $core_y}] $row]}]
+        set y [snap_down $y $macro_grid_y]
         set distance [expr {abs($y + $sram_height / 2 - $middle)}]
         if {$best eq "" || $distance < [lindex $best 1]} {
             set best [list $y $distance $span]

@@ -11,6 +11,12 @@ set sram_gap 4.0        ;# slice result pins to the back of the selection SRAMs
 set site 0.054
 set row 0.27
 
+# Partition and SRAM pins sit on M4 and M5 tracks (0.012 + n x 0.048 from the origin), so a macro's
+# pins meet the top's tracks only where its origin is on that pitch from the die origin. These grids
+# hold the site and row grids as well.
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
 proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {
