@@ -46,7 +46,7 @@ class Pass:
     """One pass of the mask reader, the merge unit and the slices, cycle by cycle from its start."""
 
     def __init__(self, active, nreads, projection, lanes=8, revision="A0", macro_reads=1,
-                 first_slice=PASS_FIRST_SLICE):
+                 first_slice=PASS_FIRST_SLICE, pointer=0):
         self.active = active
         self.nreads = nreads
         self.projection = projection
@@ -68,7 +68,9 @@ class Pass:
         self.dense = [0] * SLICES
         self.lane_queues = [[deque() for _ in range(lanes)] for _ in range(SLICES)]
         self.bank_queues = [[deque() for _ in range(BANKS)] for _ in range(SLICES)]
-        self.pointer = 0
+        # B0's write-slot pointer is cleared only by reset, so it carries over from the last
+        # projection.
+        self.pointer = pointer
 
         self.assembly = [dict() for _ in range(SLICES)]
         self.word_writes = []

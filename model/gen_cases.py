@@ -4,6 +4,7 @@ import pathlib
 import random
 import sys
 
+import cycle_model
 from sce_model import (ACT_ALL, ACT_CLEAR, ACT_SET, Engine, Entry, LOAD_BEATS, MASK32, OP_ADD,
                        OP_EQ, OP_GE, OP_GEU, OP_GT, OP_GTU, OP_LE, OP_LEU, OP_LT, OP_LTU, OP_MAX,
                        OP_MAXU, OP_MIN, OP_MINU, OP_NE, OP_NPRED, OP_PRED, OP_SEL, OP_SUB, ROWS,
@@ -78,13 +79,19 @@ class Stream:
     def __init__(self):
         self.beats = []
         self.notes = []
+        self.timed = set()               # batches whose pass time the testbench holds
 
     def note(self, text):
         self.notes.append((len(self.beats), text))
 
-    def batch(self, text, entries, final, columns):
+    def batch(self, text, entries, final, columns, timed=False):
         self.note(text)
         self.beats += packet_beats(entries, final) + load_beats(columns)
+        if timed:
+            # The testbench times a pass from the last load beat to the first egress beat.
+            if len(entries) != 1:
+                raise ValueError(f"{text}: only a one-entry batch can be timed")
+            self.timed.add(len(self.notes) - 1)
 
     def raw(self, text, beats):
         self.note(text)
@@ -619,6 +626,73 @@ def sparse_batch(stream, rng, text, rows, two_read_filter):
     stream.batch(f"{text}, {reads}", entries, 8, columns)
 
 
+def timed_batches(stream, rng, masks):
+    """One-entry batches over each mask, whose pass times the testbench holds to the cycle model.
+
+    Each mask goes into slot 0 or 1 in turn, a filter over it writes slot 8, and a projection runs
+    over slot 8. The kinds and the active rows rotate, so that every read count and both acts meet
+    several masks."""
+    for n, (text, rows) in enumerate(masks):
+        mask = n % 2
+        columns = wide_columns(rng)
+        columns[3] = mask_column(rows)
+        stream.batch(f"timed: {text} into slot {mask}", [filter_imm(OP_NE, 3, 0, out=mask)], mask,
+                     columns, timed=True)
+
+        act = [ACT_SET, ACT_CLEAR][n % 2]
+        kind = n % 3
+        if kind == 0:
+            entry = filter_cols(rng.choice([OP_LT, OP_GEU]), *two_columns(rng), out=8, act=act,
+                                sel=mask)
+        elif kind == 1:
+            entry = filter_imm(rng.choice([OP_GE, OP_LTU]), rng.randrange(3),
+                               rng.randint(-(1 << 20), 1 << 20), out=8, act=act, sel=mask)
+        else:
+            # the previous mask, in the other slot of macro 0
+            entry = filter_pred(rng.choice([OP_PRED, OP_NPRED]), pred=1 - mask, out=8, act=act,
+                                sel=mask)
+        stream.batch(f"timed: filter over slot {mask}", [entry], 8, wide_columns(rng), timed=True)
+
+        act = [ACT_SET, ACT_CLEAR][n // 2 % 2]
+        if kind == 0:
+            entry = project_imm(rng.choice([OP_ADD, OP_SUB]), rng.randrange(4), rng.getrandbits(32),
+                                act=act, sel=8)
+        elif kind == 1:
+            entry = project_cols(rng.choice([OP_ADD, OP_SUB]), *two_columns(rng), act=act, sel=8)
+        else:
+            entry = project_imm(OP_SEL, rng.randrange(4), rng.getrandbits(32), act=act, sel=8, pred=8)
+        stream.batch("timed: projection over slot 8", [entry], 8, wide_columns(rng), timed=True)
+
+
+# Dense order puts these rows on lanes 0 to 7 and then 0 to 3. Lanes 3 and 4 meet on bank 3 in
+# their first round, and lane 3's second row (bank 4) is the last of the word.
+CROWDED_WORD = [0, 1, 2, 11, 19, 21, 22, 23, 24, 25, 26, 28]
+
+
+def crowded_batches(stream, rng):
+    """A slice's own issue order moves the pass time only when its rows are the last to issue.
+
+    Each slice in turn gets rows in its last word alone, where two lanes' heads want one bank and
+    the older lane's next row ends the pass. A two-read projection and a two-read filter run over
+    each."""
+    for s in range(cycle_model.SLICES):
+        mask = s % 2
+        first = cycle_model.SLICE_ROWS * (s + 1) - 64
+        columns = wide_columns(rng)
+        columns[3] = mask_column([first + row for row in CROWDED_WORD])
+        stream.batch(f"timed: crowded last word of slice {s} into slot {mask}",
+                     [filter_imm(OP_NE, 3, 0, out=mask)], mask, columns, timed=True)
+
+        entry = project_cols(rng.choice([OP_ADD, OP_SUB]), *two_columns(rng), act=ACT_SET, sel=mask)
+        stream.batch(f"timed: two-read projection over slot {mask}", [entry], mask,
+                     wide_columns(rng), timed=True)
+
+        entry = filter_cols(rng.choice([OP_LT, OP_GEU]), *two_columns(rng), out=8, act=ACT_SET,
+                            sel=mask)
+        stream.batch(f"timed: two-read filter over slot {mask}", [entry], 8, wide_columns(rng),
+                     timed=True)
+
+
 def case_sparse(rng):
     stream = Stream()
     masks = [("every eighth row", list(range(0, ROWS, 8))),
@@ -645,6 +719,8 @@ def case_sparse(rng):
     for text, rows in masks:
         for two_read_filter in (True, False):
             sparse_batch(stream, rng, text, rows, two_read_filter)
+    timed_batches(stream, rng, masks)
+    crowded_batches(stream, rng)
     return stream
 
 
@@ -757,11 +833,58 @@ CASES = [
 ]
 
 
+# PASS TIMES
+
+class PassEngine(Engine):
+    """The functional model, keeping the active rows of every pass for the cycle model."""
+
+    def __init__(self):
+        super().__init__()
+        self.passes = []                 # (batch, entry, active rows)
+
+    def filter_pass(self, e):
+        self.passes.append((len(self.rejections) - 1, e, self.active_rows(e)))
+        return super().filter_pass(e)
+
+    def projection_pass(self, e, written):
+        self.passes.append((len(self.rejections) - 1, e, self.active_rows(e)))
+        super().projection_pass(e, written)
+
+
+def column_reads(e):
+    if not e.proj and e.op in (OP_PRED, OP_NPRED):
+        return 0
+    return 1 if e.use_imm else 2
+
+
+def pass_times(engine, timed):
+    """Cycles of each timed batch under A0 and B0.
+
+    B0's write-slot pointer carries over from one projection to the next, so every projection up
+    to the last timed batch runs through the cycle model in stream order."""
+    times = {}
+    pointer = 0
+    for batch, e, active in engine.passes:
+        if batch > max(timed, default=-1):
+            break
+        if not e.proj and batch not in timed:
+            continue
+        shape = (active, column_reads(e), bool(e.proj))
+        macro_reads = int(e.act != ACT_ALL) + int(e.reads_pred())
+        rotating = cycle_model.Pass(*shape, revision="B0", macro_reads=macro_reads,
+                                    pointer=pointer).run()
+        pointer = rotating.pointer
+        if batch in timed:
+            fixed = cycle_model.Pass(*shape, revision="A0", macro_reads=macro_reads).run()
+            times[batch] = (fixed.pass_cycles(), rotating.pass_cycles())
+    return times
+
+
 # FILES
 
 def render(seed, build):
     stream = build(random.Random(seed))
-    engine = Engine()
+    engine = PassEngine()
     egress, irqs, dones = engine.run(stream.beats)
     header = [FIRST_LINE, f"# seed {seed}"]
 
@@ -780,7 +903,13 @@ def render(seed, build):
         exp_lines.append(format_exp_beat(beat))
 
     cnt_lines = header + [f"{irqs} {dones}"]
-    texts = {".in": in_lines, ".exp": exp_lines, ".cnt": cnt_lines}
+
+    pass_lines = list(header)
+    for batch, (fixed, rotating) in sorted(pass_times(engine, stream.timed).items()):
+        pass_lines.append(f"# {stream.notes[batch][1]}")
+        pass_lines.append(f"{batch} {fixed} {rotating}")
+
+    texts = {".in": in_lines, ".exp": exp_lines, ".cnt": cnt_lines, ".pass": pass_lines}
     return {suffix: "\n".join(lines) + "\n" for suffix, lines in texts.items()}, engine
 
 

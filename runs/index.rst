@@ -217,3 +217,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 016-top-route
+   * - timed sparse batches
+     - all
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 017-timed-batches

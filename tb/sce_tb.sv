@@ -57,6 +57,7 @@ module sce_tb;
   real   period_ns = 1.0;
   int    gap_percent;                    // chance of idle cycles before an ingest beat
   int    ready_percent;                  // chance that egress_tready is high
+  string revision = "A0";                // write-slot priority of the partial-output banks
 
   typedef enum {RESET_NONE, RESET_PASS, RESET_LOAD, RESET_EGRESS} reset_kind_t;
   reset_kind_t reset_kind = RESET_NONE;
@@ -67,6 +68,7 @@ module sce_tb;
   logic [255:0] expected_care[$];
   int           expected_irqs;
   int           expected_dones;
+  int           held_cycles[int];        // pass cycles of a timed batch, by batch
 
   // BATCHES OF THE INGEST STREAM
   typedef struct {
@@ -121,6 +123,7 @@ module sce_tb;
   int  twocol_cycles = -1;
   int  measure_batch = -1;
   int  measure_start = 0;
+  bit  held_measured[int];
 
   // RANDOM NUMBERS
   // A private generator keeps a seed's run identical in every simulator.
@@ -260,6 +263,39 @@ module sce_tb;
     end
   endtask
 
+  // Each line gives a timed batch and its pass cycles under A0 and under B0.
+  task automatic read_pass_times(string path);
+    int    file;
+    int    line_number;
+    string line;
+    string words[$];
+    int    batch;
+    int    fixed;
+    int    rotating;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      abort($sformatf("cannot open %s", path));
+    end
+    line_number = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      if (is_comment(line)) begin
+        continue;
+      end
+      split(line, words);
+      if (words.size() != 3 || $sscanf(words[0], "%d", batch) != 1 || $sscanf(words[1], "%d", fixed) != 1
+          || $sscanf(words[2], "%d", rotating) != 1) begin
+        abort($sformatf("%s line %0d: expected a batch and two cycle counts", path, line_number));
+      end
+      if (batch < 0 || batch >= batches.size() || batches[batch].count != 1) begin
+        abort($sformatf("%s line %0d: batch %0d is not a one-entry batch of the case", path, line_number, batch));
+      end
+      held_cycles[batch] = revision == "B0" ? rotating : fixed;
+    end
+    $fclose(file);
+  endtask
+
   // A packet has 1 + ceil(count / 4) beats whatever its checks find, and a
   // load beat in the header position opens a rejected batch of LOAD_BEATS.
   task automatic find_batches();
@@ -298,6 +334,10 @@ module sce_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("revision=%s", revision));
+    if (revision != "A0" && revision != "B0") begin
+      abort($sformatf("unknown revision %s", revision));
+    end
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (random_state == 0) begin
       random_state = 32'h1;
@@ -343,9 +383,10 @@ module sce_tb;
     read_beats({cases_dir, "/", case_name, ".exp"}, 1'b1);
     read_counts({cases_dir, "/", case_name, ".cnt"});
     find_batches();
-    $display("test %s case %s seed %0d: %0d ingest beats in %0d batches, %0d egress beats, %0d irqs, %0d dones",
+    read_pass_times({cases_dir, "/", case_name, ".pass"});
+    $display("test %s case %s seed %0d: %0d ingest beats in %0d batches, %0d egress beats, %0d irqs, %0d dones, %0d timed passes (%s)",
              test_name, case_name, seed, ingest_beats.size(), batches.size(), expected_beats.size(),
-             expected_irqs, expected_dones);
+             expected_irqs, expected_dones, held_cycles.num(), revision);
     if (ingest_beats.size() == 0) begin
       abort("the case has no ingest beats");
     end
@@ -654,7 +695,8 @@ module sce_tb;
         last_boundary = cycle;
       end
       if (batches[index].last_load_beat == ingest_index
-          && (index == filter_batch || index == project_batch || index == twocol_batch)) begin
+          && (index == filter_batch || index == project_batch || index == twocol_batch
+              || held_cycles.exists(index))) begin
         if (measure_batch >= 0) begin
           fail($sformatf("batch %0d ended its load before batch %0d began its drain", index, measure_batch));
         end
@@ -717,6 +759,13 @@ module sce_tb;
     if (measure_batch == twocol_batch) begin
       twocol_cycles = cycles;
     end
+    if (held_cycles.exists(measure_batch)) begin
+      held_measured[measure_batch] = 1'b1;
+      if (cycles != held_cycles[measure_batch]) begin
+        fail($sformatf("batch %0d pass: %0d cycles, the cycle model gives %0d under %s", measure_batch, cycles,
+                       held_cycles[measure_batch], revision));
+      end
+    end
     $display("batch %0d: %0d cycles from the last load beat to the first egress beat", measure_batch,
              cycles + START_DELAY + DRAIN_DELAY);
     measure_batch = -1;
@@ -733,6 +782,9 @@ module sce_tb;
     if (filter_batch >= 0 && filter_cycles < 0 || project_batch >= 0 && project_cycles < 0
         || twocol_batch >= 0 && twocol_cycles < 0) begin
       fail("a measured batch sent no egress beat");
+    end
+    if (held_measured.num() != held_cycles.num()) begin
+      fail($sformatf("%0d of %0d timed batches sent an egress beat", held_measured.num(), held_cycles.num()));
     end
     // The pipeline has a fixed latency, so a fully active pass takes an exact number of cycles.
     if (filter_batch >= 0 && filter_cycles != SLICE_ROWS / LANES + FILTER_PASS_LATENCY) begin
