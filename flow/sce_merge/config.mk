@@ -44,8 +44,10 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # DESIGN REPAIR
-# Routed nets ended up to 15% over the slew limit that repair had met on estimates, so it keeps 20% clear.
-export SLEW_MARGIN = 20
+# Routed nets ended up to 15% over the slew limit that repair had met on estimates. The sign-off
+# extraction then read 25% more again on scan_en leaves (0.336 ns where the flow read 0.268), so repair
+# keeps 35% clear.
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 
 # PLACEMENT
