@@ -1,5 +1,8 @@
 include = "signoff/sce_merge.limits.toml"
 design = "designs/sce_merge.json"
+# The constraint audit times each of the 2,430 ports in turn and was cut off at 60 minutes, about nine
+# tenths through, at a patience of 3.
+patience = 6
 
 # The build folder of the layout under judgement; signoff run ... -D build=FOLDER for another.
 [vars]
@@ -52,3 +55,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties scan_out low"
+
+# OUTLINE AT RTL FREEZE
+# The floorplan sized the core at the specification's 46% utilization: 7,531.9 um2 of standard cells in
+# the synthesized scan netlist and 2,809.0 um2 of banks, on a 118.368 x 190.08 um core and a
+# 120.528 x 192.24 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 23170.4
+
+[[goal]]
+figure = "core_area_um2"
+max = 22499.4

@@ -52,3 +52,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties scan_out low"
+
+# OUTLINE AT RTL FREEZE
+# The floorplan sized the core at the specification's 54% utilization: 2,395.5 um2 of standard cells in
+# the synthesized scan netlist and 2,809.0 um2 of banks, on a 98.28 um square core and a 100.44 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 10088.2
+
+[[goal]]
+figure = "core_area_um2"
+max = 9659.0

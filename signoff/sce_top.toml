@@ -1,5 +1,7 @@
 include = "signoff/sce_top.limits.toml"
 design = "designs/sce_top.json"
+# The constraint audit times each port in turn, which took over an hour at the merge unit.
+patience = 6
 
 # The build folder of the layout under judgement; signoff run ... -D build=FOLDER for another.
 [vars]
@@ -43,3 +45,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties the top's own scan_out bits low"
+
+# DIE AT RTL FREEZE
+# The floorplan's die around the partitions, the selection SRAMs and the bands between them:
+# 377.568 x 245.7 um, with a 375.408 x 243.54 um core.
+[[goal]]
+figure = "die_area_um2"
+max = 92768.5
+
+[[goal]]
+figure = "core_area_um2"
+max = 91426.9
