@@ -4,6 +4,7 @@ LEVELS := sce_slice sce_merge sce_top
 include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/eco.mk
 
 .PHONY: all test ci ci-function ci-layout cases model-check designs function early place
 

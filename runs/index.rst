@@ -228,3 +228,36 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 017-timed-batches
+   * - B0 bench and skew run
+     - sce_merge_b0, sce_top_b0
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 018-b0-eco-draft
+   * - B0 ECO on the routed A0
+     - sce_merge_b0
+     - GDS, equivalence failed
+     - +13.4 (flow)
+     - 0
+     - +6.9 (flow)
+     - -
+     - 0
+     - -
+     - 144 added
+     - 018-b0-eco-draft
+   * - B0 ECO, trial A0 with whole arbiter ports
+     - sce_merge_b0
+     - detailed route, DRC failed
+     - -58.4 (estimate)
+     - -13,770
+     - +9.0 (estimate)
+     - -
+     - 2,190
+     - -
+     - 161 added
+     - 018-b0-eco-draft

@@ -1,0 +1,130 @@
+# B0 STEPPING
+# The A0 RTL and flow stay as they are. The B0 RTL and bench are patched into a copy, and the B0 merge
+# unit is an ECO on the routed A0 database.
+ECO_B0_DIR := $(BUILD_DIR)/eco/b0
+ECO_B0_PATCHES := eco/b0/rtl.patch eco/b0/tb.patch
+
+# PATCHED COPY
+# The design files of the sign-off command name the copy's sources in place of rtl/ and tb/.
+$(ECO_B0_DIR)/copy.done: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_B0_PATCHES) eco/b0/skew_case.py \
+    eco/b0/designs.py $(wildcard model/*.py) designs/sce_merge.json designs/sce_top.json
+	rm -rf $(ECO_B0_DIR)/rtl $(ECO_B0_DIR)/tb $(ECO_B0_DIR)/tests $(ECO_B0_DIR)/designs $@
+	mkdir -p $(ECO_B0_DIR)
+	cp -r rtl tb $(ECO_B0_DIR)/
+	for patch in $(ECO_B0_PATCHES); do patch -d $(ECO_B0_DIR) -p1 --batch --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 eco/b0/skew_case.py $(ECO_B0_DIR)/tests/cases
+	python3 eco/b0/designs.py $(abspath $(ECO_B0_DIR))
+	touch $@
+
+.PHONY: eco-b0-rtl eco-b0-bench eco-b0-skew-selftest
+eco-b0-rtl: $(ECO_B0_DIR)/copy.done
+
+# BENCH
+# The existing runs on the B0 RTL, then the skew run, which A0 fails. The bench takes twelve runs at most,
+# so the skew run has a design file of its own.
+eco-b0-bench: $(ECO_B0_DIR)/copy.done
+	signoff run signoff/sce_merge_b0.toml --only lock,design,bench -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/sce_merge_b0.function
+	signoff run signoff/sce_merge_b0.toml --only bench -D build=$(BUILD_DIR) -D design=$(ECO_B0_DIR)/designs/sce_merge_skew.json \
+	    --out $(BUILD_DIR)/signoff/sce_merge_b0.skew
+	signoff run signoff/sce_top_b0.toml --only lock,design,bench -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/sce_top_b0.function
+	signoff run signoff/sce_top_b0.toml --only bench -D build=$(BUILD_DIR) -D design=$(ECO_B0_DIR)/designs/sce_top_skew.json \
+	    --out $(BUILD_DIR)/signoff/sce_top_b0.skew
+
+# The skew run around the A0 merge unit must fail, on the pass time alone.
+ECO_B0_SKEW_A0 := $(BUILD_DIR)/signoff/sce_merge_b0.skew_a0
+eco-b0-skew-selftest: $(ECO_B0_DIR)/copy.done
+	@mkdir -p $(BUILD_DIR)/signoff
+	signoff run signoff/sce_merge_b0.toml --only bench -D build=$(BUILD_DIR) -D design=$(ECO_B0_DIR)/designs/sce_merge_skew_a0.json \
+	    --out $(ECO_B0_SKEW_A0) > $(ECO_B0_SKEW_A0).log 2>&1; test $$? -eq 1 || (tail -5 $(ECO_B0_SKEW_A0).log; exit 1)
+	@grep -h 'skewed projection' $(ECO_B0_SKEW_A0)/bench/run.test=skew*.log
+	@echo "skew run: fails on the A0 merge unit as it should"
+
+# SYNTHESIS
+# The whole merge unit from the B0 copy, as for A0. Only its write-slot arbiter goes into the layout, and
+# the whole netlist is the sign-off netlist of B0 and the hints of its equivalence check.
+sce_merge_b0_DIR := $(BUILD_DIR)/sce_merge_b0
+sce_merge_b0_RTL := $(patsubst rtl/%,$(ECO_B0_DIR)/rtl/%,$(sce_merge_RTL))
+
+$(sce_merge_b0_DIR)/synth/sce_merge.v: $(ECO_B0_DIR)/copy.done constraints/sce_merge.sdc $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	SYNTH_TOP=sce_merge SYNTH_OUT=$(@D) SYNTH_RTL="$(sce_merge_b0_RTL)" SYNTH_SDC=constraints/sce_merge.sdc \
+	SYNTH_KEEP_MODULES="$(sce_merge_KEEP)" SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SIGNOFF_SDC_DIR=/opt/signoff SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+
+.PHONY: eco-b0-synth
+eco-b0-synth: $(sce_merge_b0_DIR)/synth/sce_merge.v
+
+# ECO ON THE ROUTED A0 DATABASE
+# The script reads the A0 netlist for the nets on the old arbiter's ports and the A0 chain record, and
+# writes the filled B0 database. The open flow's last two steps then report it and write its GDS.
+# ECO_B0_A0_RESULTS and ECO_B0_A0_CHAINS may name a copy of a routed A0 merge unit, which make then
+# takes as it is and never rebuilds.
+ECO_B0_A0_RESULTS ?= $(sce_merge_RESULTS)
+ECO_B0_A0_CHAINS ?= $(sce_merge_DIR)/reports/asap7/sce_merge/base/scan_chains.txt
+sce_merge_b0_RESULTS := $(sce_merge_b0_DIR)/results/asap7/sce_merge/base
+sce_merge_b0_REPORTS := $(sce_merge_b0_DIR)/reports/asap7/sce_merge/base
+sce_merge_b0_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/sce_merge/config.mk) WORK_HOME=$(abspath $(sce_merge_b0_DIR)) \
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+ECO_CELL_LIMIT := 250
+
+$(sce_merge_b0_RESULTS)/6_1_fill.odb: $(ECO_B0_A0_RESULTS)/6_final.odb $(ECO_B0_A0_RESULTS)/6_1_fill.sdc \
+    $(ECO_B0_A0_RESULTS)/1_2_yosys.v $(ECO_B0_A0_CHAINS) $(sce_merge_b0_DIR)/synth/sce_merge.v \
+    flow/eco/merge_b0.tcl flow/fastroute.tcl flow/sce_merge/config.mk
+	@mkdir -p $(@D) $(sce_merge_b0_REPORTS)
+	cp $(ECO_B0_A0_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
+	ODB=$< SDC=$(ECO_B0_A0_RESULTS)/6_1_fill.sdc LIBERTY="$(SYNTH_LIBERTY)" RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	A0_NETLIST=$(ECO_B0_A0_RESULTS)/1_2_yosys.v B0_NETLIST=$(sce_merge_b0_DIR)/synth/sce_merge.v \
+	CHAINS=$(ECO_B0_A0_CHAINS) CHAINS_OUT=$(sce_merge_b0_REPORTS)/scan_chains.txt \
+	FASTROUTE_TCL=flow/fastroute.tcl MIN_CLK_ROUTING_LAYER=M4 \
+	$(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/sce_merge/config.mk)) \
+	REPORTS=$(sce_merge_b0_REPORTS) CELL_LIMIT=$(ECO_CELL_LIMIT) OUT_ODB=$@ \
+	$(PNR_RUN) flow/eco/merge_b0.tcl > $(sce_merge_b0_REPORTS)/eco_b0.log 2>&1 || (tail -30 $(sce_merge_b0_REPORTS)/eco_b0.log; exit 1)
+	@grep '^eco:' $(sce_merge_b0_REPORTS)/eco_b0.log
+
+$(sce_merge_b0_RESULTS)/6_final.odb: $(sce_merge_b0_RESULTS)/6_1_fill.odb
+	$(sce_merge_b0_ORFS) do-6_report do-gds
+
+$(sce_merge_b0_DIR)/signoff/final.def: $(sce_merge_b0_RESULTS)/6_final.odb flow/write_def.tcl
+	@mkdir -p $(@D)
+	ODB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	cp $(sce_merge_b0_RESULTS)/6_final.gds $(sce_merge_b0_DIR)/signoff/final.gds
+
+# The start of the sign-off command's frozen check.
+$(sce_merge_b0_DIR)/signoff/a0.def: $(ECO_B0_A0_RESULTS)/6_final.odb flow/write_def.tcl
+	@mkdir -p $(@D)
+	ODB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+# SCAN SHIFT AND RESET
+# The routed B0 netlist with the chain record that the ECO wrote, in which the new flops have joined chains.
+$(sce_merge_b0_DIR)/routed/sce_merge.v: $(sce_merge_b0_RESULTS)/6_final.odb tests/scan/netlist.tcl
+	@mkdir -p $(@D)
+	ODB=$< RECORD=$(sce_merge_b0_REPORTS)/scan_chains.txt NETLIST=$@ $(PNR_RUN) tests/scan/netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+.PHONY: eco-b0-scan-shift eco-b0-reset-check
+eco-b0-scan-shift: $(sce_merge_b0_DIR)/routed/sce_merge.v $(CELL_MODELS) tests/scan/scan_tb.sv
+	$(call scan_shift,sce_merge,4,$<,$(sce_merge_b0_REPORTS)/scan_chains.txt,$(sce_merge_b0_DIR)/routed/shift.log)
+
+eco-b0-reset-check: $(sce_merge_b0_DIR)/routed/sce_merge.v $(CELL_MODELS) tests/reset/reset_tb.sv
+	$(call reset_check,sce_merge,$<,$(sce_merge_b0_DIR)/routed/reset.log)
+
+# FROZEN LAYOUT AND EQUIVALENCE
+# The sign-off command compares the B0 layout with the A0 one and its netlist with the B0 synthesis, and
+# adds up the cells added and moved.
+.PHONY: eco-b0-check
+eco-b0-check: $(sce_merge_b0_DIR)/signoff/final.def $(sce_merge_b0_DIR)/signoff/a0.def
+	signoff run signoff/sce_merge_b0.toml --only frozen,equiv,goals -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/sce_merge_b0.eco
+
+# The routed B0 netlist against the B0 RTL, with the B0 synthesis as hints. The reference is refused while
+# the findings name an x, and sce_merge itself gives one ('x Index in sce_merge'), in A0 as in B0.
+$(sce_merge_b0_DIR)/equivalence/sce_merge.v: $(sce_merge_b0_RESULTS)/6_final.odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	ODB=$< NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+.PHONY: eco-b0-merge eco-b0-equivalence
+eco-b0-equivalence: $(sce_merge_b0_DIR)/equivalence/sce_merge.v
+	EQ_LIBERTY="$(SYNTH_LIBERTY)" EQ_THREADS=$(EQ_THREADS) \
+	$(EQUIVALENCE) sce_merge $< $(sce_merge_b0_DIR)/synth/stages $(sce_merge_b0_DIR)/equivalence/run $(sce_merge_b0_RTL)
+
+eco-b0-merge: eco-b0-check
