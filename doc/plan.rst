@@ -205,6 +205,23 @@ reset away from the flop behind the slice's res_valid[0] and passes only if the
 check then fails on that output alone. Setting ``<level>_RESET_NETLISTS`` runs
 the check on the routed netlists.
 
+Flat timing
+~~~~~~~~~~~
+
+The sign-off command times each level on its own, with the partitions as their
+views at the top. ``make flat-timing`` times the chip as one design: the top's
+routed netlist and parasitics, with each partition's routed netlist read under
+its instance and its parasitics annotated there (``read_spef -path``). Each
+corner (SS, FF) and mode (func, shift) is a session of its own, and a session
+fails if any net of a partition is left without parasitics. It reports setup
+and hold on every path, on the paths that cross a partition boundary apart, and
+``make clock-report`` gives the insertion delay and skew of clk over every
+register and SRAM clock pin of the chip, which no level's own report can. The
+top's port budgets are counted from the mean clock arrival over all the chip's
+registers, which is an approximation of the reference pin that the top's SDC
+names. ``make flat-timing-selftest`` leaves out one slice's parasitics and the
+merge unit's netlist, and passes only if both sessions are refused.
+
 Synchronizers
 ~~~~~~~~~~~~~
 
@@ -349,3 +366,13 @@ alone, about 100 gates and two flops. The merge floorplan keeps placement room
 around the arbiter, the new flops join the existing clock leaves and scan chains,
 and macros, pins, grid and clock tree stay as in A0. The change is an ECO on the
 routed A0 merge database, with the RTL change as a patch in eco/.
+
+Sign-off
+--------
+
+``make signoff`` builds every level from its RTL to GDS, runs the sign-off
+command on each level in turn (both modes in every run), and then the project's
+own checks on the routed levels: the floorplan check, the scan shift test, the
+reset check, flat timing with the clock report, and the self-test of each of
+these. A failed step does not stop the others, and the last line names every
+step that failed. It runs outside CI.
