@@ -81,3 +81,19 @@ signoff: layout
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED$$failed"; exit 1; fi; \
 	echo "make signoff: SIGNOFF PASS at every level, and every own check passed"
+
+# ROUTED PICTURES
+# From each level's sign-off DEF; at the top the partitions are their abstracts. Microns a pixel:
+ROUTE_RESOLUTION_sce_slice := 0.15
+ROUTE_RESOLUTION_sce_merge := 0.25
+ROUTE_RESOLUTION_sce_top := 0.5
+ROUTE_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(PNR_THREADS) flow/pictures/route.tcl < /dev/null
+
+$(FIGURES)/%_route.png: $(BUILD_DIR)/%/signoff/final.def flow/pictures/route.tcl
+	@mkdir -p $(@D) && rm -f $@
+	LEFS="$(if $(filter sce_top,$*),$(TOP_LEFS),$(LAYOUT_LEFS))" DEF=$< IMAGE=$@ \
+	RESOLUTION=$(ROUTE_RESOLUTION_$*) $(ROUTE_PICTURE) > $(BUILD_DIR)/$*/signoff/picture.log 2>&1
+	@test -s $@ || (tail -20 $(BUILD_DIR)/$*/signoff/picture.log; exit 1)
+
+.PHONY: route-figures
+route-figures: $(foreach level,$(LEVELS),$(FIGURES)/$(level)_route.png)
