@@ -29,12 +29,15 @@ module sce_slice
   output logic [LANES-1:0]      res_bit
 );
 
-  // Checks wait for the first reset, because from a random start the state
-  // means nothing. Only assertions read this.
+  // Checks wait for the first reset of the shortest length, because from a
+  // random start the state means nothing, and a reset register that powers up
+  // low gives a pulse of a cycle or two. Only assertions read these.
   bit reset_seen = 1'b0;
+  int unsigned reset_run = 0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_run <= rst_n ? 0 : reset_run + 1;
+    if (!rst_n && reset_run + 1 >= sce_pkg::RESET_MIN_CYCLES) begin
       reset_seen <= 1'b1;
     end
   end
