@@ -62,10 +62,12 @@ test:
 # SIGN-OFF
 # Every level from its RTL to GDS, then the sign-off command at every level, one run at a time, and the
 # project's own checks on the routed levels. A failed step does not stop the next, and the last line names
-# every step that failed.
-SIGNOFF_RUNS := $(foreach level,$(LEVELS),signoff-$(level))
-SIGNOFF_OWN := routed-check-floorplan routed-scan-shift routed-reset-check flat-timing clock-report
-SIGNOFF_SELFTESTS := check-floorplan-selftest scan-shift-selftest reset-check-selftest flat-timing-selftest
+# every step that failed. The merge unit runs last, because its constraint audit takes over an hour.
+SIGNOFF_RUNS := signoff-sce_slice signoff-sce_top signoff-sce_merge
+SIGNOFF_OWN := routed-check-floorplan routed-scan-shift routed-reset-check flat-timing clock-report \
+    $(foreach level,$(TOP_PARTITIONS),$(level)-equivalence-routed)
+SIGNOFF_SELFTESTS := check-floorplan-selftest scan-shift-selftest reset-check-selftest flat-timing-selftest \
+    equivalence-routed-selftest
 
 .PHONY: layout signoff $(SIGNOFF_RUNS)
 layout:

@@ -112,3 +112,32 @@ routed-reset-check: $(ROUTED_TOP_NETLISTS) $(CELL_MODELS) tests/reset/reset_tb.s
 	$(call reset_check,sce_top,$(ROUTED_TOP_NETLISTS),$(sce_top_DIR)/routed/reset.log)
 
 routed-check-floorplan: $(foreach level,$(LEVELS),$(level)-check-floorplan-routed)
+
+# ROUTED EQUIVALENCE
+# Each partition's routed netlist against its RTL, with the synthesis stages as hints.
+define routed_equivalence
+$$($(1)_DIR)/routed/equivalence/$(1).v: $$($(1)_RESULTS)/6_final.odb flow/write_netlist.tcl
+	@mkdir -p $$(@D)
+	ODB=$$< NETLIST=$$@ $(PNR_RUN) flow/write_netlist.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+
+.PHONY: $(1)-equivalence-routed
+$(1)-equivalence-routed: $$($(1)_DIR)/routed/equivalence/$(1).v
+	EQ_LIBERTY="$(SYNTH_LIBERTY)" EQ_THREADS=$(EQ_THREADS) \
+	$(EQUIVALENCE) $(1) $$< $$($(1)_DIR)/synth/stages $$($(1)_DIR)/routed/equivalence/run $$($(1)_RTL)
+endef
+
+$(foreach level,$(TOP_PARTITIONS),$(eval $(call routed_equivalence,$(level))))
+
+# A routed merge netlist with its first AND2x2 turned into an OR2x2 must be found different.
+EQ_SELFTEST_DIR = $(sce_merge_DIR)/routed/equivalence-selftest
+
+.PHONY: equivalence-routed-selftest
+equivalence-routed-selftest: $(sce_merge_DIR)/routed/equivalence/sce_merge.v
+	@mkdir -p $(EQ_SELFTEST_DIR)
+	@line=$$(grep -n -m1 ' AND2x2_ASAP7_75t_R ' $< | cut -d: -f1); test -n "$$line" || { echo "equivalence self-test: no AND2x2 in $<"; exit 1; }; \
+	    sed "$${line}s/ AND2x2_ASAP7_75t_R / OR2x2_ASAP7_75t_R /" $< > $(EQ_SELFTEST_DIR)/sce_merge.v
+	@status=0; EQ_LIBERTY="$(SYNTH_LIBERTY)" EQ_THREADS=$(EQ_THREADS) \
+	    $(EQUIVALENCE) sce_merge $(EQ_SELFTEST_DIR)/sce_merge.v $(sce_merge_DIR)/synth/stages $(EQ_SELFTEST_DIR)/run $(sce_merge_RTL) \
+	    > $(EQ_SELFTEST_DIR)/run.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then tail -5 $(EQ_SELFTEST_DIR)/run.log; echo "equivalence self-test: exit $$status, not a difference"; exit 1; fi
+	@echo "equivalence self-test: the changed gate was found"
