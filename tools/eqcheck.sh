@@ -20,9 +20,11 @@ cp -r "$stages" "$work/in/stages"
 /usr/local/bin/gatesyn ref --top "$top" $(for lib in $EQ_LIBERTY; do printf ' --lib %s' "$lib"; done) \
     --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 
-# An x in the reference would need dont_care, which proves less, so such RTL stops the check here.
-if grep -Eq '^(x|z|undriven|full_case|parallel_case|stop) ' "$work/in/findings.txt"; then
-    grep -E '^(x|z|undriven|full_case|parallel_case|stop) ' "$work/in/findings.txt"
+# The job leaves an x of the reference free, so the netlist must agree whatever value it takes, and the
+# finding is only shown. The other kinds would need dont_care, which proves less, so they stop the check.
+grep -E '^x ' "$work/in/findings.txt" | sed 's/^/equivalence: reference finding: /' || true
+if grep -Eq '^(z|undriven|full_case|parallel_case|stop) ' "$work/in/findings.txt"; then
+    grep -E '^(z|undriven|full_case|parallel_case|stop) ' "$work/in/findings.txt"
     echo "equivalence: the reference of $top holds unknown values" >&2
     exit 1
 fi
