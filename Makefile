@@ -62,8 +62,8 @@ test:
 # SIGN-OFF
 # Every level from its RTL to GDS, then the sign-off command at every level, one run at a time, and the
 # project's own checks on the routed levels. A failed step does not stop the next, and the last line names
-# every step that failed. The merge unit runs last, because its constraint audit takes over an hour.
-SIGNOFF_RUNS := signoff-sce_slice signoff-sce_top signoff-sce_merge
+# every step that failed. The merge unit's run goes last, because its constraint audit takes over an hour.
+SIGNOFF_RUNS := $(foreach level,$(LEVELS),signoff-$(level))
 SIGNOFF_OWN := routed-check-floorplan routed-scan-shift routed-reset-check flat-timing clock-report \
     $(foreach level,$(TOP_PARTITIONS),$(level)-equivalence-routed)
 SIGNOFF_SELFTESTS := check-floorplan-selftest scan-shift-selftest reset-check-selftest flat-timing-selftest \
@@ -78,7 +78,7 @@ $(SIGNOFF_RUNS): signoff-%:
 	signoff run signoff/$*.toml --record --out $(BUILD_DIR)/signoff/$*.full
 
 signoff: layout
-	@failed=; for step in $(SIGNOFF_RUNS) $(SIGNOFF_OWN) $(SIGNOFF_SELFTESTS); do \
+	@failed=; for step in $(filter-out signoff-sce_merge,$(SIGNOFF_RUNS)) $(SIGNOFF_OWN) $(SIGNOFF_SELFTESTS) signoff-sce_merge; do \
 	    echo "make signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED$$failed"; exit 1; fi; \
