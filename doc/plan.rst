@@ -309,9 +309,9 @@ sce_slice
 sce_merge
 ~~~~~~~~~
 
-- 7,548.6 um2 of cells plus the banks at 46% give 22,516.4 um2. A column of four
+- 7,531.9 um2 of cells plus the banks at 46% give 22,480.2 um2. A column of four
   banks with 5.4 um gaps sets the height at 190.08 um, and the area sets the width
-  at 118.58 um (die 120.74 x 192.24 um).
+  at 118.368 um (die 120.528 x 192.24 um).
 - The eight banks stand in two R0 columns against the east edge, so every bank's
   pins face west toward the scatter crossbar, and the second column faces an
   8 um channel. The gaps between stacked banks carry east-west wires.
@@ -324,14 +324,17 @@ sce_merge
 sce_top
 ~~~~~~~
 
-- From west to east: a 10 um ingest strip, two slice columns with a 9.94 um
-  channel (9.99 um between the rows), a 30 um spine, and the merge unit against
+- From west to east: a 10 um ingest strip, two slice columns with a 9.72 um
+  channel (9.72 um between the rows), a 30 um spine, and the merge unit against
   the east edge. The spine holds the two selection macros upright (MY, pins facing
   east) with the mask reader and store, and a 4 um gap lets the east pins of
   slices 1 and 3 pass the macros' backs. The merge column, a 20 um egress band
   below it and the 30 x 30 um keep-out above it set the height.
-- Core 376.06 x 243.54 um, die 378.22 x 245.70 um. The first estimate was
+- Core 375.408 x 243.54 um, die 377.568 x 245.70 um. The first estimate was
   335 x 220 um with a 65 um merge unit.
+- Every macro's origin is on a 0.432 x 2.16 um grid from the die origin, where
+  the M4 and M5 tracks of its own outline meet the top's tracks and the site and
+  row grids (run record 016).
 - The keep-out at the north-east corner has no rows, cells or macros, and
   routing obstructions on M1 to M5.
 - Ingest pins are on the west edge, egress pins on the east edge in the egress
@@ -340,6 +343,40 @@ sce_top
   strip and between the slice rows, not in the spine: the config write into the
   table and the sequencer's start are single-cycle paths from ingest, and holding
   them in the spine cost 443 ps (run record 006).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a9dd492, the last commit that changed ``rtl/``. The
+first whole sign-off runs at every level called for one RTL change, in
+assertion code only: the slice's checks arm after a first reset of
+``RESET_MIN_CYCLES`` cycles, not on the pulse of a reset register that powers up
+low (run record 019). Every other miss was of the layout or of the tools. From
+here on an RTL change needs a reason from a report, a review or a failing test,
+and the B0 change stays a patch in ``eco/``.
+
+The outlines at freeze, which the sign-off configurations hold as goals (the
+core and the die may shrink, never grow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sized from
+     - core (um)
+     - die (um)
+   * - sce_slice
+     - 54% utilization
+     - 98.28 x 98.28
+     - 100.44 x 100.44
+   * - sce_merge
+     - 46% utilization
+     - 118.368 x 190.08
+     - 120.528 x 192.24
+   * - sce_top
+     - the floorplan around the partitions
+     - 375.408 x 243.54
+     - 377.568 x 245.70
 
 Power grid
 ----------
@@ -371,8 +408,9 @@ Sign-off
 --------
 
 ``make signoff`` builds every level from its RTL to GDS, runs the sign-off
-command on each level in turn (both modes in every run), and then the project's
-own checks on the routed levels: the floorplan check, the scan shift test, the
-reset check, flat timing with the clock report, and the self-test of each of
-these. A failed step does not stop the others, and the last line names every
+command on each level in turn (both modes in every run, the merge unit last
+because its constraint audit takes over an hour), and then the project's own
+checks on the routed levels: the floorplan check, the scan shift test, the
+reset check, flat timing with the clock report, the equivalence of each
+partition's routed netlist to its RTL, and the self-test of each of these. A failed step does not stop the others, and the last line names every
 step that failed. It runs outside CI.
