@@ -65,6 +65,32 @@ synthesized netlist (594,865 diff lines for an assertion-only edit); that is a
 weakness, not yet seen to fail. The top's electrical check found 12 pins at up
 to 0.3238 ns against 0.32, on scan_en leaves and one repair buffer's input.
 
+The first whole run of the top was stopped at 28 minutes, before its DRC and
+LVS checks ended, so that the whole run of ``make signoff`` below would be the
+only one on the machine.
+
+make signoff from a clean checkout
+----------------------------------
+
+A clean checkout of commit 0dd5c17 with an empty build folder built every level
+to GDS in 10 minutes; the three DEFs equal those of the working build byte for
+byte. Its sign-off runs, excerpts of which are in ``signoff/reports/``:
+
+::
+
+    SIGNOFF PASS sce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OPEN  electrical   slew/func/SS: 12 pins over; worst load_slew11584/A 0.3238 ns (at most 0.32)
+    FAIL  levels       fail sce_merge: no run of its own has judged this GDS
+    SIGNOFF FAIL sce_top (not signed off): 27 passed; failed: levels; open: electrical
+
+The top's run took about an hour: its DRC check (190 windows) ended 58 minutes
+in, and LVS 43. Setup slack is +81.2 ps and hold +2.8 ps at sign-off, and both
+outline goals pass at every level. The top's levels check wants a passing whole
+run of the merge unit on the same GDS, which ``make signoff`` runs last; the
+merge unit's own misses keep it open either way. Every own check and self-test
+then passed again. The merge unit's run had not ended when this record was
+written.
+
 Flat timing and clocks
 ----------------------
 
@@ -103,5 +129,10 @@ top's ports), every listed control output is known after reset at every level
 pass (SLVT share 0.9%, 4.9% and 6.4%; widest plain channel 9.72 um). Every
 self-test was refused as it should be.
 
-Not run here: the B0 ECO on this merge unit, and the merge unit's whole run on
-the slice's assertion change, which does not touch it.
+CI (``.ci/run`` from a fresh clone with an empty HOME) passed at commit 7943620
+in 13 min 28 s, and at commit 4e47f97 in 22 min 31 s with the top's sign-off
+run beside it.
+
+Not run here: the B0 ECO on this merge unit, and a finished whole run of the
+merge unit on the slice's assertion change, which does not touch the merge
+unit's RTL or layout.

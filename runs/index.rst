@@ -261,3 +261,47 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - 161 added
      - 018-b0-eco-draft
+   * - merge unit, whole sign-off
+     - sce_merge
+     - GDS, sign-off failed (rtl, electrical)
+     - +37.7
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 7,531.9
+     - 50,541
+     - 019-first-signoff-every-level
+   * - top, whole sign-off from a clean checkout
+     - sce_top
+     - GDS, sign-off failed (levels; electrical open)
+     - +81.2
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - -
+     - -
+     - 019-first-signoff-every-level
+   * - flat timing
+     - all
+     - GDS, every session passed
+     - +30.5
+     - 0
+     - +5.4 (FF)
+     - -
+     - -
+     - -
+     - 153,955
+     - 019-first-signoff-every-level
+   * - slice, whole sign-off from a clean checkout
+     - sce_slice
+     - GDS, SIGNOFF PASS
+     - +81.8
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 2,395.5
+     - 13,179
+     - 019-first-signoff-every-level

@@ -8,7 +8,7 @@ copies of the evaluation slice `sce_slice` (eight column banks and eight row lan
 each) and the compaction and merge unit `sce_merge` (four compactors, the
 write-slot arbiter and eight partial-output banks), with 42 SRAMs in all.
 
-![Placed slice: eight banks in facing pairs along the north edge, lane band below](doc/figures/sce_slice_place.png)
+![Routed slice: eight banks in facing pairs along the north edge, the lane band below](doc/figures/sce_slice_route.png)
 
 The design is specified in `doc/plan.rst` (units, pipeline, clocking, floorplan,
 power, the B0 change) and `doc/interface.rst` (ports, packets, registers, and the
@@ -17,12 +17,21 @@ the plan and what covers each.
 
 ## Status
 
-Every level is synthesized and placed on its designed floorplan by `make`, with
-scan chains stitched, and the testbench passes. The partitions also route to GDS
-(`make sce_slice-route sce_merge-route`); the top is not routed yet. The design
-is **not signed off**. Figures below come from the runs named in the last
-column (records in `runs/`); IR figures rest on the typical-only SRAM views and
-an estimated logic power, so they are estimates.
+Every level is built from RTL to GDS by `make layout`: scan chains stitched by
+location, a clock tree at every level, zero global-route overflow and no DRC
+marker in the router's own check. The RTL is frozen at commit a9dd492 (see
+`doc/plan.rst`, RTL freeze), and the outlines at freeze are goals of the sign-off
+configurations. The design is **not signed off**: each level has had a whole
+sign-off run, and the misses that remain stand in `signoff/pending` with their
+figures. Short excerpts of the runs' reports are in `signoff/reports/`. Figures below come from the runs named in the last column (records in
+`runs/`); figures that touch the SRAMs rest on their typical-only views, and IR
+and power rest on estimated activity, so those are estimates.
+
+| level | whole sign-off run | result | misses (`signoff/pending`) |
+|---|---|---|---|
+| sce_slice | `make signoff`, clean checkout of 0dd5c17 | SIGNOFF PASS, 28 passed | none |
+| sce_merge | flow of 01bb04b, the same DEF as 0dd5c17 | SIGNOFF FAIL, 26 passed | slew on one scan_en leaf (10 pins, 0.328 ns against 0.32); rtl check killed for memory (a fault of the command on this 47 GB machine, with the project's routed equivalence standing in) |
+| sce_top | `make signoff`, clean checkout of 0dd5c17 | SIGNOFF FAIL, 27 passed | slew on scan_en leaves (12 pins, 0.324 ns against 0.32); levels, because the merge unit has not passed |
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -30,25 +39,51 @@ an estimated logic power, so they are estimates.
 | projection pass, fully active | 256 + 24 = 280 cycles | 272 | bench `workload`, commit 898f158 |
 | two-column pass, fully active | 128 + 24 = 152 cycles | 148 | bench `twocol`, commit 898f158 |
 | lanes per slice | 6 to 8 | 8 | cycle model, runs/001 |
-| slice cells (synthesis) | estimate 20,000, ceiling 40,000 | 13,179 | runs/002 |
-| merge cells (synthesis) | estimate 24,000, ceiling 48,000 | about 52,000 (over) | runs/002 |
-| top own cells (synthesis) | estimate 9,000, ceiling 18,000 | 10,676 | runs/006 |
-| setup at placement, SS, func | WNS -50 ps or better | slice +107, merge +13, top +33 ps | runs/008, runs/011 |
-| static IR, estimate | top 2.5%, partition 0.5% | top 0.93%, slice 0.46%, merge 0.45% | runs/005, runs/012 |
-| whole sign-off, sce_slice | SIGNOFF PASS | SIGNOFF PASS (27 checks), setup +80 ps, hold +8 ps | runs/013, commit 01e519f |
-| SLVT share | at most 35% | slice 0.9%, merge 6.4%, top 0.8% | runs/003, runs/006 |
+| setup, sign-off | met | slice +81.8 ps, merge +37.7 ps, top +81.2 ps | runs/019 |
+| hold, sign-off | met | slice +3.8 ps, merge +3.2 ps, top +2.8 ps | runs/019 |
+| flat timing, all registers | met at SS and FF, func and shift | setup +30.5 ps (SS func), hold +5.4 ps (FF) | runs/019 |
+| clock skew over the chip's 26,469 registers | none set | 37.6 ps at SS, 29.3 ps at FF | runs/019, `make clock-report` |
+| slice cells (synthesis) | ceiling 40,000 (the command passes 1.5 times) | 13,179 | runs/002 |
+| merge cells (synthesis) | ceiling 48,000 (the command passes 1.5 times) | 50,541 (over the ceiling) | runs/019 |
+| top own cells (synthesis) | ceiling 18,000 (the command passes 1.5 times) | 10,676 | runs/006 |
+| outline at freeze | goals | slice 100.44 x 100.44 um, merge 120.528 x 192.24 um, top 377.568 x 245.70 um | doc/plan.rst |
+| SLVT share, routed | at most 35% | slice 0.9%, merge 4.9%, top 6.4% | runs/019 |
+| static IR, estimate | top 2.5%, partition 0.5% | top 0.93%, slice 0.46%, merge 0.45% (floorplan) | runs/005, runs/012 |
+| mutants caught | 26 of 30 all, 14 of 20 control | slice 29/17, merge 27/17, top 26/19 | runs/017 |
+| coverage, lines / branches | 90% / 90% | slice 99.2/97.3%, merge 100/100%, top 99.6/99.3% | runs/017 |
+
+The project's own checks on the routed levels pass: scan shift through all 24
+chains from the top's ports and 4 in each partition, the four-state reset check
+at every level, flat timing in all four sessions, the floorplan checks, and the
+routed equivalence of both partitions to their RTL; each has a self-test that
+was seen to fail on a broken input (runs/019).
 
 Open:
 
-- The merge unit synthesizes to about 52,000 cells against its estimate of
-  24,000 and the 48,000 named in its limits (runs/002).
-- The merge unit's mutant score is 25 of 30 against 26 (signoff/pending).
-- The slice is signed off on its own (runs/013). The merge unit routes to GDS,
-  and its first whole sign-off run failed on 44 slew misses at SS, one 9 ps hold
-  miss on a scan input and a memory kill in the RTL comparison (runs/015). The
-  top is placed, not routed, so the design as a whole is not signed off.
-- No flat timing across the hierarchy, clock tree at the top, B0 ECO or RTL
-  freeze yet.
+- The slew misses of the merge unit and the top are on scan_en leaves, where
+  the command's extraction reads 20% to 25% more slew than the flow's own. A
+  wider repair margin did not cure the merge unit's, so the drivers must be
+  sized on the routed databases, as a scripted ECO stage.
+- The command's rtl check cannot read the merge unit's RTL within this
+  machine's memory (killed at 39.5 GB). The project's routed equivalence check
+  stands in.
+- The B0 ECO is a draft (runs/018): its layout meets the frozen check and the
+  cell limit (144 cells), but it is not equivalent to the B0 RTL, because A0
+  synthesis drops slice 0's grant ports from the kept write-slot arbiter. A0
+  must keep the arbiter's ports and hold its cells in the kept room, and the
+  ECO must be run again on the current A0, which has changed since.
+- The merge unit's assertions arm on any reset pulse, as the slice's did before
+  a9dd492; not seen to fail, and left because any edit of the merge RTL moves
+  its netlist.
+- The merge unit synthesizes to 50,541 cells against the ceiling of 48,000 in
+  its limits. The command's size check passes up to 1.5 times the ceiling, so
+  it does not show this; it is listed here, not in `signoff/pending`.
+- `make signoff` from a clean checkout of commit 0dd5c17 built every level to
+  GDS in 10 minutes, byte for byte the DEFs of the working build, passed the
+  slice, failed the top on levels with its slew row open, and passed every own
+  check and self-test (runs/019). Its merge run, last in the order because its
+  constraint audit takes over an hour, had not finished at hand-in; the merge
+  figures above come from a whole run on the same DEF.
 
 ## Building
 
@@ -63,37 +98,47 @@ Make `build` a link to a scratch folder first, e.g.
 | command | what it does |
 |---|---|
 | `make test` | the CI checks (below) |
+| `make signoff` | every level to GDS, the sign-off command at every level, and the project's own checks on the routed levels with their self-tests (outside CI: about 10 minutes of layout, 13 of the slice's run, an hour of the top's and 75 minutes of the merge unit's) |
+| `make layout` | every level to GDS |
 | `make place` | every level through detailed placement |
 | `make sce_slice-place`, `sce_merge-place`, `sce_top-place` | one level |
-| `make sce_slice-route`, `sce_merge-route` | a partition to GDS, with the inputs of a whole sign-off run |
-| `make scan-shift` | the scan shift test of every level's placed netlist |
+| `make sce_slice-route`, `sce_merge-route`, `sce_top-route` | one level to GDS, with the inputs of a whole sign-off run |
+| `make signoff-sce_slice` (`-sce_merge`, `-sce_top`) | one level's whole sign-off run, recorded in `runs/signoff.csv` |
+| `make flat-timing`, `make clock-report` | flat timing of the routed chip at SS and FF in both modes, and clock latency and skew over all its registers |
+| `make routed-scan-shift`, `make routed-reset-check` | scan shift and the four-state reset check on the routed netlists (`make scan-shift`, `make reset-check` on the placed ones) |
+| `make sce_slice-equivalence-routed`, `sce_merge-equivalence-routed` | a partition's routed netlist proved equal to its RTL |
+| `make route-figures` | the routed pictures in `doc/figures/` |
+| `make eco-b0-bench`, `make eco-b0-merge` | the B0 bench on the patched RTL, and the draft B0 ECO on the routed merge unit |
 | `make early` | the sign-off command's early checks on every level |
 | `make early-ir` | static IR drop on the first floorplans |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 
 `make test`, which `.ci/run` calls, runs the reference model's own checks; the
-sign-off command's lock, design, bench and mutant checks at every level (the
-partitions are tested where they stand in the top testbench); the slice through
-placement, which fails on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro or an unconnected supply; the equivalence of the placed
-slice netlist to the RTL; the early sign-off checks on every level; and the
-floorplan check of the placed partitions.
+sign-off command's lock, design, bench, coverage and mutant checks at every
+level (the partitions are tested where they stand in the top testbench); the
+slice through placement, which fails on an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply; the equivalence
+of the placed slice netlist to the RTL; the early sign-off checks on every
+level; the floorplan check of every placed level; and the scan shift test of
+the placed slice with its self-test.
 
-`make test` took 14 min 44 s from a fresh clone with an empty build folder
-(commit 7757fe8), with the pending rows of `signoff/pending` reported as open.
-The sign-off command's mutant runner once failed to start a bench script with
-"Text file busy" in such a run; it did not recur, and nothing works round it.
+`make test` took 13 min 28 s from a fresh clone with an empty build folder and
+an empty HOME (commit 7943620), and passed. At commit 4e47f97 it passed in
+22 min 31 s, with the top's sign-off run beside it on the machine.
+
+![Routed top: the four slices and the merge unit as abstracts, the top's own wires on M2 to M7](doc/figures/sce_top_route.png)
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `sce_pkg.sv` holds LANES and the fixed latencies |
+| `eco/` | the B0 change as patches to the RTL and the testbench |
 | `tb/` | the top testbench and simulation models of the SRAMs and the clock gate |
 | `model/` | the functional reference model, the cycle model and the case generator |
-| `tests/cases/` | generated bench cases (`model/gen_cases.py`) |
+| `tests/` | generated bench cases (`tests/cases/`, by `model/gen_cases.py`), the scan shift and reset testbenches |
 | `constraints/` | one SDC a level, func and shift modes |
-| `flow/` | floorplan, macro, pin, power grid and placement scripts, and the make rules |
+| `flow/` | floorplan, macro, pin, power grid, placement and clock-tree scripts, the make rules, the own checks (`flow/checks/`) and the B0 ECO script (`flow/eco/`) |
 | `tools/` | the tool layer (see its README) |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `designs/` | design descriptions for the sign-off command (`flow/write_designs.py`) |
