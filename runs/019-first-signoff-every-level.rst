@@ -44,6 +44,12 @@ With twice the patience the audit took 69 minutes and passed. Two misses stand:
   setup repair drives over 47 um. The flow's own extraction puts its slew at
   0.27 ns, and the command's at 0.336 ns at a 20% margin and 0.328 ns at 35%.
   The margin is not the cure; the driver must be sized on the routed database.
+  A trial by hand on a copy of the routed merge unit (INVx1 to INVx3 in place,
+  fill taken out and put back, detailed routing of what changed: 6 s and no DRC
+  marker) cleared the check: ``signoff run --only electrical`` on its DEF
+  passed every slew item, and failed only because the pending row then had
+  nothing under it. The trial is not in the flow yet; DRC, LVS and timing were
+  not run on it.
 
 Top
 ---

@@ -62,8 +62,10 @@ Open:
 
 - The slew misses of the merge unit and the top are on scan_en leaves, where
   the command's extraction reads 20% to 25% more slew than the flow's own. A
-  wider repair margin did not cure the merge unit's, so the drivers must be
-  sized on the routed databases, as a scripted ECO stage.
+  wider repair margin did not cure the merge unit's. Sizing its one driver up
+  on a copy of the routed database cleared the check in a trial by hand
+  (runs/019); it must become a scripted ECO stage at both levels, followed by
+  new whole runs.
 - The command's rtl check cannot read the merge unit's RTL within this
   machine's memory (killed at 39.5 GB). The project's routed equivalence check
   stands in.
