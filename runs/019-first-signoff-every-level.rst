@@ -94,8 +94,10 @@ in, and LVS 43. Setup slack is +81.2 ps and hold +2.8 ps at sign-off, and both
 outline goals pass at every level. The top's levels check wants a passing whole
 run of the merge unit on the same GDS, which ``make signoff`` runs last; the
 merge unit's own misses keep it open either way. Every own check and self-test
-then passed again. The merge unit's run had not ended when this record was
-written.
+then passed again. The merge unit's run, started last, was stopped in its
+constraint audit at the end of the session. Every other check of it had passed
+or stood open on its pending row (rtl, electrical), and this ``make signoff``
+did not finish.
 
 Flat timing and clocks
 ----------------------

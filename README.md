@@ -84,8 +84,9 @@ Open:
   GDS in 10 minutes, byte for byte the DEFs of the working build, passed the
   slice, failed the top on levels with its slew row open, and passed every own
   check and self-test (runs/019). Its merge run, last in the order because its
-  constraint audit takes over an hour, had not finished at hand-in; the merge
-  figures above come from a whole run on the same DEF.
+  constraint audit takes over an hour, was stopped in that audit at hand-in, so
+  this `make signoff` did not finish; the merge figures above come from a whole
+  run on the same DEF.
 
 ## Building
 
