@@ -21,9 +21,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Modules named here keep their boundary, so that layout and later changes can find their cells.
+# Modules named here keep their boundary, so that layout and later changes can find their cells. Their
+# ports stay as written and no logic crosses them: with the boundary alone, A0 synthesis left the merge
+# unit's arbiter without slice 0's grant ports (grant equals request there), so no A0 net carried the
+# grants that the B0 arbiter drives.
 if {$::env(SYNTH_KEEP_MODULES) ne ""} {
-    set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+    set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_MODULES)
 }
 
 read_rtl -top $top {*}$::env(SYNTH_RTL)
