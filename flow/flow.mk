@@ -44,7 +44,7 @@ CTS_STEPS := 4_1_cts 4_cts
 GRT_STEPS := 5_1_grt
 ROUTE_STEPS := 5_2_route 5_3_fillcell 5_route 5_route.sdc 6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds
 
-STAGE_HOOKS := flow/scan_swap.tcl flow/scan_stitch.tcl flow/pdn.tcl flow/fastroute.tcl flow/post_cts.tcl flow/check_constraints.tcl flow/check_macros.tcl flow/check_supply.tcl flow/stamp.sh
+STAGE_HOOKS := flow/scan_swap.tcl flow/scan_stitch.tcl flow/pdn.tcl flow/fastroute.tcl flow/post_cts.tcl flow/check_constraints.tcl flow/check_macros.tcl flow/check_supply.tcl flow/route_slew.tcl flow/stamp.sh
 REPORT_SCRIPTS := flow/cell_counts.tcl flow/report_place.tcl flow/check_constraints.tcl flow/check_supply.tcl
 
 .PHONY: FORCE

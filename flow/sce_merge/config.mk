@@ -39,15 +39,19 @@ export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+# Drivers of nets that routing leaves within 10% of the slew limit are sized up on the routed design,
+# the scan_en leaves among them, which repair before routing does not reach under case analysis.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_slew.tcl
+export ROUTE_SLEW_MARGIN = 10
 
 # The west edge carries 2,155 pins, more than every second M4 track can hold, so pins may take every track.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # DESIGN REPAIR
-# Routed nets ended up to 15% over the slew limit that repair had met on estimates. The sign-off
-# extraction then read 25% more again on scan_en leaves (0.336 ns where the flow read 0.268), so repair
-# keeps 35% clear.
-export SLEW_MARGIN = 35
+# Routed nets ended up to 15% over the slew limit that repair had met on estimates, so it keeps 20%
+# clear. A margin of 35% did not mend the scan_en leaves that sign-off found over the limit: repair does
+# not reach a net under case analysis, and the post-route repair above sizes their drivers instead.
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # PLACEMENT

@@ -39,6 +39,10 @@ export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+# Drivers of nets that routing leaves within 10% of the slew limit are sized up on the routed design,
+# the scan_en leaves among them, which repair before routing does not reach under case analysis.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_slew.tcl
+export ROUTE_SLEW_MARGIN = 10
 
 # DESIGN REPAIR
 # Routed nets ended up to 15% over the slew limit that repair had met on estimates, so it keeps 20% clear.

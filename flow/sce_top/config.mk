@@ -66,3 +66,7 @@ export LEVEL_SDC = $(PROJECT_DIR)/constraints/sce_top.sdc
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/sce_top/level_sdc.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/sce_top/final_report.tcl
+# Drivers of nets that routing leaves within 10% of the slew limit are sized up on the routed design,
+# the scan_en leaves among them, which repair before routing does not reach under case analysis.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_slew.tcl
+export ROUTE_SLEW_MARGIN = 10
