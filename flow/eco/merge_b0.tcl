@@ -190,19 +190,10 @@ foreach inst [$block getInsts] {
 }
 set sum_x 0
 set sum_y 0
-set x_min inf
-set y_min inf
-set x_max -inf
-set y_max -inf
 foreach inst $arbiter {
     lassign [center $inst] x y
     incr sum_x $x
     incr sum_y $y
-    set box [$inst getBBox]
-    set x_min [expr {min($x_min, [$box xMin])}]
-    set y_min [expr {min($y_min, [$box yMin])}]
-    set x_max [expr {max($x_max, [$box xMax])}]
-    set y_max [expr {max($y_max, [$box yMax])}]
 }
 set home [list [expr {$sum_x / [llength $arbiter]}] [expr {$sum_y / [llength $arbiter]}]]
 puts "eco: A0 arbiter has [llength $arbiter] cells around [expr {[lindex $home 0] / double($dbu)}] [expr {[lindex $home 1] / double($dbu)}] um"
@@ -684,14 +675,87 @@ proc place_only {movable} {
     check_placement -verbose
 }
 
-# The new cells start at the old arbiter's centre and are legalized into the room kept around it.
-set margin [expr {3 * $dbu}]
-clear_fill [list [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]]
+# Each new cell starts at the mean of the pins that it shares nets with, weighted by 1 / (pins - 1), and
+# the means are taken again until they settle. The A0 arbiter lies in two groups some 35 um apart, by the
+# request and grant logic of slices 0 and 1 and that of slices 2 and 3, so its centre lies between them,
+# where there is no room: 130 cells legalized there took every track and left 1,773 routing violations.
 set movable [concat $added $rebuilt]
+set targets [dict create]
+set fixed_pull [dict create]
+set moving_pull [dict create]
 foreach inst $movable {
-    $inst setLocation {*}$home
+    dict set targets $inst $home
 }
+foreach inst $movable {
+    set sum_x 0.0
+    set sum_y 0.0
+    set weight 0.0
+    set others {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pins [$net getITerms]
+        if {[llength $pins] < 2} {
+            continue
+        }
+        set share [expr {1.0 / ([llength $pins] - 1)}]
+        foreach pin $pins {
+            set other [$pin getInst]
+            if {$other eq $inst} {
+                continue
+            }
+            if {[dict exists $targets $other]} {
+                lappend others $other $share
+            } else {
+                lassign [center $other] x y
+                set sum_x [expr {$sum_x + $share * $x}]
+                set sum_y [expr {$sum_y + $share * $y}]
+                set weight [expr {$weight + $share}]
+            }
+        }
+    }
+    dict set fixed_pull $inst [list $sum_x $sum_y $weight]
+    dict set moving_pull $inst $others
+}
+for {set round 0} {$round < 200} {incr round} {
+    foreach inst $movable {
+        lassign [dict get $fixed_pull $inst] sum_x sum_y weight
+        foreach {other share} [dict get $moving_pull $inst] {
+            lassign [dict get $targets $other] x y
+            set sum_x [expr {$sum_x + $share * $x}]
+            set sum_y [expr {$sum_y + $share * $y}]
+            set weight [expr {$weight + $share}]
+        }
+        if {$weight > 0} {
+            dict set targets $inst [list [expr {round($sum_x / $weight)}] [expr {round($sum_y / $weight)}]]
+        }
+    }
+}
+
+# Fill is taken out around every target, and a site of padding on each side of a new cell keeps its pins
+# apart from its neighbours' on the lowest layers.
+set margin [expr {3 * $dbu}]
+set windows {}
+foreach inst $movable {
+    lassign [dict get $targets $inst] x y
+    set master [$inst getMaster]
+    set left [expr {$x - [$master getWidth] / 2}]
+    set bottom [expr {$y - [$master getHeight] / 2}]
+    $inst setLocation $left $bottom
+    lappend windows [list [expr {$left - $margin}] [expr {$bottom - $margin}] \
+        [expr {$left + [$master getWidth] + $margin}] [expr {$bottom + [$master getHeight] + $margin}]]
+}
+clear_fill $windows
+set_placement_padding -instances $movable -left 1 -right 1
 place_only $movable
+set displacement 0
+foreach inst $movable {
+    lassign [dict get $targets $inst] x y
+    set displacement [expr {max($displacement, [distance [center $inst] [list $x $y]])}]
+}
+puts "eco: [llength $movable] new cells placed, at most [expr {$displacement / double($dbu)}] um from their targets"
 
 # The nearest net of a set, by the pins already on it.
 proc nearest_net {nets point} {
