@@ -40,8 +40,8 @@ eco-b0-skew-selftest: $(ECO_B0_DIR)/copy.done
 	@echo "skew run: fails on the A0 merge unit as it should"
 
 # SYNTHESIS
-# The whole merge unit from the B0 copy, as for A0. Only its write-slot arbiter goes into the layout, and
-# the whole netlist is the sign-off netlist of B0 and the hints of its equivalence check.
+# The whole merge unit from the B0 copy, as for A0. It is the sign-off netlist of B0 and the hints of its
+# equivalence check.
 sce_merge_b0_DIR := $(BUILD_DIR)/sce_merge_b0
 sce_merge_b0_RTL := $(patsubst rtl/%,$(ECO_B0_DIR)/rtl/%,$(sce_merge_RTL))
 
@@ -52,8 +52,19 @@ $(sce_merge_b0_DIR)/synth/sce_merge.v: $(ECO_B0_DIR)/copy.done constraints/sce_m
 	SIGNOFF_SDC_DIR=/opt/signoff SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 
+# The write-slot arbiter alone, under the budget that the A0 layout leaves it, is what goes into the layout.
+sce_merge_b0_ARBITER := $(sce_merge_b0_DIR)/arbiter/sce_merge_write_arbiter.v
+
+$(sce_merge_b0_ARBITER): $(ECO_B0_DIR)/copy.done eco/b0/write_arbiter.sdc $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	SYNTH_TOP=sce_merge_write_arbiter SYNTH_OUT=$(@D) SYNTH_SDC=eco/b0/write_arbiter.sdc \
+	SYNTH_RTL="$(ECO_B0_DIR)/rtl/sce_pkg.sv $(ECO_B0_DIR)/rtl/sce_merge_write_arbiter.sv" SYNTH_KEEP_MODULES= \
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SIGNOFF_SDC_DIR=/opt/signoff SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+
 .PHONY: eco-b0-synth
-eco-b0-synth: $(sce_merge_b0_DIR)/synth/sce_merge.v
+eco-b0-synth: $(sce_merge_b0_DIR)/synth/sce_merge.v $(sce_merge_b0_ARBITER)
 
 # ECO ON THE ROUTED A0 DATABASE
 # The script reads the A0 netlist for the nets on the old arbiter's ports and the A0 chain record, and
@@ -70,12 +81,12 @@ sce_merge_b0_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO_CELL_LIMIT := 250
 
 $(sce_merge_b0_RESULTS)/6_1_fill.odb: $(ECO_B0_A0_RESULTS)/6_final.odb $(ECO_B0_A0_RESULTS)/6_1_fill.sdc \
-    $(ECO_B0_A0_RESULTS)/1_2_yosys.v $(ECO_B0_A0_CHAINS) $(sce_merge_b0_DIR)/synth/sce_merge.v \
+    $(ECO_B0_A0_RESULTS)/1_2_yosys.v $(ECO_B0_A0_CHAINS) $(sce_merge_b0_ARBITER) \
     flow/eco/merge_b0.tcl flow/fastroute.tcl flow/sce_merge/config.mk
 	@mkdir -p $(@D) $(sce_merge_b0_REPORTS)
 	cp $(ECO_B0_A0_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 	ODB=$< SDC=$(ECO_B0_A0_RESULTS)/6_1_fill.sdc LIBERTY="$(SYNTH_LIBERTY)" RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	A0_NETLIST=$(ECO_B0_A0_RESULTS)/1_2_yosys.v B0_NETLIST=$(sce_merge_b0_DIR)/synth/sce_merge.v \
+	A0_NETLIST=$(ECO_B0_A0_RESULTS)/1_2_yosys.v ARBITER_NETLIST=$(sce_merge_b0_ARBITER) \
 	CHAINS=$(ECO_B0_A0_CHAINS) CHAINS_OUT=$(sce_merge_b0_REPORTS)/scan_chains.txt \
 	FASTROUTE_TCL=flow/fastroute.tcl MIN_CLK_ROUTING_LAYER=M4 \
 	$(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/sce_merge/config.mk)) \
@@ -113,7 +124,7 @@ eco-b0-reset-check: $(sce_merge_b0_DIR)/routed/sce_merge.v $(CELL_MODELS) tests/
 # The sign-off command compares the B0 layout with the A0 one and its netlist with the B0 synthesis, and
 # adds up the cells added and moved.
 .PHONY: eco-b0-check
-eco-b0-check: $(sce_merge_b0_DIR)/signoff/final.def $(sce_merge_b0_DIR)/signoff/a0.def
+eco-b0-check: $(sce_merge_b0_DIR)/signoff/final.def $(sce_merge_b0_DIR)/signoff/a0.def $(sce_merge_b0_DIR)/synth/sce_merge.v
 	signoff run signoff/sce_merge_b0.toml --only frozen,equiv,goals -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/sce_merge_b0.eco
 
 # The routed B0 netlist against the B0 RTL, with the B0 synthesis as hints. The reference is refused while

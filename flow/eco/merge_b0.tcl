@@ -514,9 +514,9 @@ foreach name [dict keys $idle] {
 }
 
 # B0 ARBITER
-# Cells and nets of the synthesized module, under the instance's name. The flops become scan flops as in
-# the scan swap, and their clock, enable, reset and chain are joined once they are placed.
-set b0_cells [read_cells [module_text $::env(B0_NETLIST) sce_merge_write_arbiter]]
+# Cells and nets of the module synthesized alone, under the instance's name. The flops become scan flops
+# as in the scan swap, and their clock, enable, reset and chain are joined once they are placed.
+set b0_cells [read_cells [module_text $::env(ARBITER_NETLIST) sce_merge_write_arbiter]]
 set added {}
 set flops {}
 set reset_pins {}
