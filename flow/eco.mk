@@ -79,13 +79,17 @@ sce_merge_b0_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/sce_merge/config.mk) WORK_HOME=$(abspath $(sce_merge_b0_DIR)) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 ECO_CELL_LIMIT := 250
+# Setup slack in ps that the last threshold swaps aim at, on the extracted wires of the routed ECO.
+ECO_SETUP_MARGIN := 10
 
 $(sce_merge_b0_RESULTS)/6_1_fill.odb: $(ECO_B0_A0_RESULTS)/6_final.odb $(ECO_B0_A0_RESULTS)/6_1_fill.sdc \
     $(ECO_B0_A0_RESULTS)/1_2_yosys.v $(ECO_B0_A0_CHAINS) $(sce_merge_b0_ARBITER) \
     flow/eco/merge_b0.tcl flow/fastroute.tcl flow/sce_merge/config.mk
 	@mkdir -p $(@D) $(sce_merge_b0_REPORTS)
 	cp $(ECO_B0_A0_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
-	ODB=$< SDC=$(ECO_B0_A0_RESULTS)/6_1_fill.sdc LIBERTY="$(SYNTH_LIBERTY)" RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	ODB=$< SDC=$(ECO_B0_A0_RESULTS)/6_1_fill.sdc LIBERTY="$(SYNTH_LIBERTY)" FAST_LIBERTY="$(VIEW_LIBERTY_fast)" \
+	RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	A0_NETLIST=$(ECO_B0_A0_RESULTS)/1_2_yosys.v ARBITER_NETLIST=$(sce_merge_b0_ARBITER) \
 	CHAINS=$(ECO_B0_A0_CHAINS) CHAINS_OUT=$(sce_merge_b0_REPORTS)/scan_chains.txt \
 	FASTROUTE_TCL=flow/fastroute.tcl MIN_CLK_ROUTING_LAYER=M4 \

@@ -1,6 +1,11 @@
 # INPUTS
+# Both corners of the flow's report, so that the repair below can see hold at FF.
+define_corners slow fast
 foreach lib $::env(LIBERTY) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBERTY) {
+    read_liberty -corner fast $lib
 }
 read_db $::env(ODB)
 read_sdc $::env(SDC)
@@ -1032,6 +1037,29 @@ puts "eco: $rerouted nets to route again"
 
 set route_layers [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 detailed_route -output_drc $::env(REPORTS)/eco_b0_route_drc.rpt {*}$route_layers -verbose 1
+
+# ROUTED TIMING
+# The global-route estimate above read setup 20 to 30 ps worse than the extracted wires, and not on the
+# same paths, so the last threshold swaps are chosen on the extracted wires. Every threshold voltage of a
+# cell has the same pins, so the routing stands as it is.
+proc read_extraction {} {
+    set spef $::env(REPORTS)/eco_b0.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+}
+read_extraction
+puts "eco: routed"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_MARGIN)
+read_extraction
+puts "eco: routed, after threshold swaps"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
 
 # FILL
 filler_placement -prefix ECO_FILL_ [dict keys $fill_masters]
