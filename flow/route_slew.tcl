@@ -27,8 +27,9 @@ proc route_slew_extract {name} {
     file delete $spef
 }
 
-# Cell pins over their limit less the margin, as {pin slew limit} from the timer's own report. The limit
-# is the Liberty's (0.32 ns for every kit cell at SS), tightened for this report alone.
+# Pins over their limit less the margin, as {pin slew limit} from the timer's own report. The limit is
+# the Liberty's (0.32 ns for every kit cell at SS), tightened for this report alone. It holds at output
+# ports too, because a partition's output slew is what the top's cell pins receive.
 proc route_slew_violators {margin} {
     set file [file join $::env(REPORTS_DIR) 5_route_slew_check.rpt]
     set_max_transition [expr {320.0 * (100 - $margin) / 100}] [current_design]
@@ -48,10 +49,6 @@ proc route_slew_violators {margin} {
         }
         if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
             error "route slew: unread line in the slew report: $line"
-        }
-        # A port has no Liberty limit, and sign-off holds it to none that the SDC does not set.
-        if {[string first / $pin] < 0} {
-            continue
         }
         lappend found [list $pin $slew $limit]
     }
