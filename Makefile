@@ -60,14 +60,17 @@ test:
 	$(MAKE) --no-print-directory -j4 ci VIEW_STAGE=place
 
 # SIGN-OFF
-# Every level from its RTL to GDS, then the sign-off command at every level, one run at a time, and the
-# project's own checks on the routed levels. A failed step does not stop the next, and the last line names
-# every step that failed. The merge unit's run goes last, because its constraint audit takes over an hour.
+# Every level from its RTL to GDS, then the sign-off command at every level, one run at a time, the
+# project's own checks on the routed levels, and the B0 ECO. A failed step does not stop the next, and
+# the last line names every step that failed. The merge unit's run goes last, because its constraint
+# audit takes over an hour.
 SIGNOFF_RUNS := $(foreach level,$(LEVELS),signoff-$(level))
 SIGNOFF_OWN := routed-check-floorplan routed-scan-shift routed-reset-check flat-timing clock-report \
     $(foreach level,$(TOP_PARTITIONS),$(level)-equivalence-routed)
 SIGNOFF_SELFTESTS := check-floorplan-selftest scan-shift-selftest reset-check-selftest flat-timing-selftest \
     equivalence-routed-selftest
+# The B0 ECO on the routed A0 merge unit, with the command's frozen, equiv and goals checks on it.
+SIGNOFF_ECO := eco-b0-merge eco-b0-scan-shift eco-b0-reset-check
 
 .PHONY: layout signoff $(SIGNOFF_RUNS)
 layout:
@@ -78,7 +81,7 @@ $(SIGNOFF_RUNS): signoff-%:
 	signoff run signoff/$*.toml --record --out $(BUILD_DIR)/signoff/$*.full
 
 signoff: layout
-	@failed=; for step in $(filter-out signoff-sce_merge,$(SIGNOFF_RUNS)) $(SIGNOFF_OWN) $(SIGNOFF_SELFTESTS) signoff-sce_merge; do \
+	@failed=; for step in $(filter-out signoff-sce_merge,$(SIGNOFF_RUNS)) $(SIGNOFF_OWN) $(SIGNOFF_SELFTESTS) $(SIGNOFF_ECO) signoff-sce_merge; do \
 	    echo "make signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED$$failed"; exit 1; fi; \
