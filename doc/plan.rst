@@ -238,7 +238,10 @@ run (func when none is given).
 - 5% derates, early and late, on cells and nets, and 10% on the SRAMs, whose
   views are typical only.
 - scan_en is held by case analysis, 0 in func and 1 in shift. It is the only
-  exception.
+  exception. Repair before routing leaves the enable tree alone for that
+  reason, while sign-off holds its slew to the limit in both modes, so after
+  detailed routing every level takes the case analysis off, extracts, and sizes
+  up the drivers of nets within 10% of the slew limit (output ports included).
 - Ports are driven by BUFx4_ASAP7_75t_R and load 10 fF. At the top the budgets
   are the specification's (ingest 500 ps, egress 400 ps with 5 fF, sideband and
   rst_n 450 ps, the rest 500 ps; 4 ns in shift), counted from the mean clock
@@ -404,6 +407,11 @@ around the arbiter, the new flops join the existing clock leaves and scan chains
 and macros, pins, grid and clock tree stay as in A0. The change is an ECO on the
 routed A0 merge database, with the RTL change as a patch in eco/.
 
+Synthesis keeps the arbiter's ports as written in A0, so that every grant has
+its own net for B0 to drive (in A0 slice 0's grant equals its request). The ECO
+places an arbiter synthesized alone, because the A0 layout leaves about 50 ps
+between the latest request and the earliest grant that the issue logic needs.
+
 Sign-off
 --------
 
@@ -412,5 +420,8 @@ command on each level in turn (both modes in every run, the merge unit last
 because its constraint audit takes over an hour), and then the project's own
 checks on the routed levels: the floorplan check, the scan shift test, the
 reset check, flat timing with the clock report, the equivalence of each
-partition's routed netlist to its RTL, and the self-test of each of these. A failed step does not stop the others, and the last line names every
-step that failed. It runs outside CI.
+partition's routed netlist to its RTL, and the self-test of each of these.
+It also runs the B0 ECO on the routed merge unit, with the command's frozen,
+equiv and goals checks and the scan shift and reset checks on the B0 netlist.
+A failed step does not stop the others, and the last line names every step
+that failed. It runs outside CI.
