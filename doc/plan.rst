@@ -359,7 +359,10 @@ here on an RTL change needs a reason from a report, a review or a failing test,
 and the B0 change stays a patch in ``eco/``.
 
 The outlines at freeze, which the sign-off configurations hold as goals (the
-core and the die may shrink, never grow):
+core and the die may shrink, never grow). The merge unit's floorplan script
+holds its core at the freeze width, since keeping the arbiter's ports in A0
+synthesis later added 61 cells, which at 46% would have asked for one more
+column of sites:
 
 .. list-table::
    :header-rows: 1

@@ -25,6 +25,13 @@ set gap 5.4
 set height [expr {ceil((4 * $bank_height + 4 * $gap) / 0.54) * 0.54}]
 set width [expr {ceil($core_area / $height / 0.216) * 0.216}]
 
+# The outline is frozen and is a sign-off goal. Keeping the write-slot arbiter's ports added 61 cells
+# after freeze, which at 46% asks for one more column of sites, so the core keeps its freeze width and
+# utilization rises by about 0.1%.
+set frozen_width 118.368
+puts [format "floorplan: core width %.3f um at %.2f, held at the frozen %.3f um" $width $utilization $frozen_width]
+set width $frozen_width
+
 set margin 1.08
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
