@@ -166,3 +166,54 @@ setup margin of 2.2 ps is thin. It comes from A0, whose issue logic was timed
 against a one- or two-level arbiter. A path budget on the arbiter in A0 would
 leave more room, but it was not tried. Not run on B0: the whole sign-off, its
 timing at both corners in both modes, DRC and LVS.
+
+make signoff from a clean checkout of e89e5d7
+---------------------------------------------
+
+The layout step rebuilt every level to GDS. The slice's run passed, and its
+DEF is the same, byte for byte, as that of the working build:
+
+::
+
+    SIGNOFF PASS sce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's run found no slew miss any more, so its own pending row failed the
+check. It failed a new fault too:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 178 s
+            fail pending/slew/*/SS: nothing fails under the pending row sce_top:electrical:slew/*/SS: remove the row
+    FAIL  goals        2 of 4 items passed, 0 s
+            fail die_area_um2: 92822 (at most 92768)
+            fail core_area_um2: 91479 (at most 91427)
+    SIGNOFF FAIL sce_top (not signed off): 26 passed; failed: electrical, goals; open: levels
+
+The 61 cells that the kept arbiter ports added had taken the merge unit's core
+past one more column of sites at 46% (118.584 um for 118.368). The top's die,
+which the floorplan builds around the partitions' outlines, grew with it. The
+merge floorplan now keeps the freeze width (commit d7d0030), with utilization
+about 0.1% higher, and the top is back at 377.568 x 245.70 um. Setup was
++79.2 ps and hold +5.5 ps at sign-off, and DRC (63 minutes) and LVS passed.
+
+Every own check on the routed levels passed in that run, and every self-test
+was refused as it should be:
+
+- flat timing: SS func setup +25.5 ps, FF hold +4.1 ps, no failing endpoint
+  in any of the four sessions
+- clock report over 26,469 registers: 46.6 ps of skew at SS (late), 34.7 ps
+  at FF
+- all 24 chains shift from the top's ports, and each partition's 4
+- every control output known after reset at every level (8, 43 and 6)
+- routed equivalence of both partitions: ``EQUIVALENT (exit 0)``
+- floorplan checks: every level as planned
+
+The B0 ECO on that A0 added 150 cells and moved none. It left no routing
+violation and setup at +5.5 ps in the flow's report. The command's frozen
+(7 of 7), equiv (6 of 6) and goals checks passed, all four chains shifted, and
+all 43 control outputs were known after reset. The merge unit's whole run,
+last in the order, was stopped before it began, because its outline goal
+would fail on that layout. It was run instead on the layout of d7d0030, below.
+
+CI (``.ci/run`` from a fresh clone of e89e5d7 with an empty HOME) passed in
+16 min 21 s, with this ``make signoff`` beside it on the machine.
