@@ -217,3 +217,22 @@ would fail on that layout. It was run instead on the layout of d7d0030, below.
 
 CI (``.ci/run`` from a fresh clone of e89e5d7 with an empty HOME) passed in
 16 min 21 s, with this ``make signoff`` beside it on the machine.
+
+Layout of d7d0030
+-----------------
+
+With the merge unit back at its freeze width the post-route repair resized 19
+cells of the merge unit (five output buffers up to BUFx24) and none at the
+top. Two pout ports still read 0.332 and 0.384 ns into the merge unit's own
+10 fF load, which no limit covers, and every cell pin is within 0.32 ns. Flow
+report: merge setup +37.4 ps and hold +2.5 ps, top +72.5 and +10.8 ps. The
+slice's DEF equals that of e89e5d7.
+
+On this layout every own check passed again: flat timing (SS func setup
++37.4 ps, FF hold +5.3 ps), the clock report (32.7 ps of skew at SS, 28.2 ps
+at FF, late), all 24 chains, the reset check at every level, the floorplan
+checks and the routed equivalence of both partitions. The B0 ECO added 141
+cells, moved none, left no routing violation, and reached setup +9.7 ps and
+hold +2.4 ps in the flow's report. The command's frozen, equiv and goals
+checks passed (``eco_cells=141``), all four chains shifted, and all 43 control
+outputs were known after reset.

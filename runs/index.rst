@@ -305,3 +305,58 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - 2,395.5
      - 13,179
      - 019-first-signoff-every-level
+   * - merge, post-route slew repair and the arbiter's ports kept (flow report)
+     - sce_merge
+     - GDS
+     - +25.5
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - -
+     - 50,602
+     - 020-post-route-slew-and-b0-eco
+   * - slice, whole sign-off from a clean checkout of e89e5d7
+     - sce_slice
+     - GDS, SIGNOFF PASS
+     - +81.8
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 2,395.5
+     - 13,179
+     - 020-post-route-slew-and-b0-eco
+   * - top, whole sign-off from a clean checkout of e89e5d7
+     - sce_top
+     - GDS, sign-off failed (outline goals, stale slew row; levels open)
+     - +79.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - -
+     - 10,722
+     - 020-post-route-slew-and-b0-eco
+   * - flat timing, commit d7d0030
+     - all
+     - GDS, every session passed
+     - +37.4
+     - 0
+     - +5.3 (FF)
+     - -
+     - -
+     - -
+     - -
+     - 020-post-route-slew-and-b0-eco
+   * - B0 ECO on the routed A0 of d7d0030 (flow report)
+     - sce_merge_b0
+     - GDS, frozen, equiv and goals passed
+     - +9.7
+     - 0
+     - +2.4
+     - -
+     - 0
+     - -
+     - 141 added
+     - 020-post-route-slew-and-b0-eco

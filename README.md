@@ -10,83 +10,97 @@ write-slot arbiter and eight partial-output banks), with 42 SRAMs in all.
 
 ![Routed slice: eight banks in facing pairs along the north edge, the lane band below](doc/figures/sce_slice_route.png)
 
-The design is specified in `doc/plan.rst` (units, pipeline, clocking, floorplan,
-power, the B0 change) and `doc/interface.rst` (ports, packets, registers, and the
-outcome where requests meet). `doc/design_review.rst` lists the faults found in
-the plan and what covers each.
+The design is specified in the implementation plan (units, pipeline, clocking,
+floorplan, power, the B0 change) and the interface document (ports, packets,
+registers, and the outcome where requests meet), both in `doc/`. The design
+review there lists the faults found in the plan and what covers each.
 
 ## Status
 
 Every level is built from RTL to GDS by `make layout`: scan chains stitched by
-location, a clock tree at every level, zero global-route overflow and no DRC
-marker in the router's own check. The RTL is frozen at commit a9dd492 (see
-`doc/plan.rst`, RTL freeze), and the outlines at freeze are goals of the sign-off
-configurations. The design is **not signed off**: each level has had a whole
-sign-off run, and the misses that remain stand in `signoff/pending` with their
-figures. Short excerpts of the runs' reports are in `signoff/reports/`. Figures below come from the runs named in the last column (records in
-`runs/`); figures that touch the SRAMs rest on their typical-only views, and IR
-and power rest on estimated activity, so those are estimates.
+location, a clock tree at every level, zero global-route overflow, a post-route
+slew repair, and no DRC marker in the router's own check. The RTL is frozen at
+commit a9dd492 (implementation plan, RTL freeze), and the outlines at freeze
+are goals of the sign-off configurations. The design is **not signed off**:
+the merge unit's rtl check cannot run inside a whole sign-off run on this
+machine, so neither the merge unit nor the top (whose levels check waits for
+the merge unit) can pass. Every miss stands in `signoff/pending` with its
+figure. Short excerpts of the runs' reports are in `signoff/reports/`. The
+figures below come from the runs named in the last column (records in `runs/`,
+table in `runs/index.rst`). Figures that touch the SRAMs rest on their
+typical-only views, and IR and power rest on estimated activity, so those are
+estimates.
 
 | level | whole sign-off run | result | misses (`signoff/pending`) |
 |---|---|---|---|
-| sce_slice | `make signoff`, clean checkout of 0dd5c17 | SIGNOFF PASS, 28 passed | none |
-| sce_merge | flow of 01bb04b, the same DEF as 0dd5c17 | SIGNOFF FAIL, 26 passed | slew on one scan_en leaf (10 pins, 0.328 ns against 0.32); rtl check killed for memory (a fault of the command on this 47 GB machine, with the project's routed equivalence standing in) |
-| sce_top | `make signoff`, clean checkout of 0dd5c17 | SIGNOFF FAIL, 27 passed | slew on scan_en leaves (12 pins, 0.324 ns against 0.32); levels, because the merge unit has not passed |
+| sce_slice | `make signoff`, clean checkout of e89e5d7 (DEF the same at d7d0030) | SIGNOFF PASS, 28 passed | none |
+| sce_merge | working build of d7d0030 | running at hand-in; every check that had ended passed, rtl open | rtl check killed for memory inside a whole run (`tool:`) |
+| sce_top | `make signoff`, clean checkout of e89e5d7 | SIGNOFF FAIL, 26 passed | levels (open); the goals and the stale slew row failed there, both mended in d7d0030 |
 
 | target | limit | measured | run |
 |---|---|---|---|
 | filter pass, one column, fully active | 512/8 + 24 = 88 cycles | 85 | bench `workload`, commit 898f158 |
 | projection pass, fully active | 256 + 24 = 280 cycles | 272 | bench `workload`, commit 898f158 |
 | two-column pass, fully active | 128 + 24 = 152 cycles | 148 | bench `twocol`, commit 898f158 |
-| lanes per slice | 6 to 8 | 8 | cycle model, runs/001 |
-| setup, sign-off | met | slice +81.8 ps, merge +37.7 ps, top +81.2 ps | runs/019 |
-| hold, sign-off | met | slice +3.8 ps, merge +3.2 ps, top +2.8 ps | runs/019 |
-| flat timing, all registers | met at SS and FF, func and shift | setup +30.5 ps (SS func), hold +5.4 ps (FF) | runs/019 |
-| clock skew over the chip's 26,469 registers | none set | 37.6 ps at SS, 29.3 ps at FF | runs/019, `make clock-report` |
-| slice cells (synthesis) | ceiling 40,000 (the command passes 1.5 times) | 13,179 | runs/002 |
-| merge cells (synthesis) | ceiling 48,000 (the command passes 1.5 times) | 50,541 (over the ceiling) | runs/019 |
-| top own cells (synthesis) | ceiling 18,000 (the command passes 1.5 times) | 10,676 | runs/006 |
-| outline at freeze | goals | slice 100.44 x 100.44 um, merge 120.528 x 192.24 um, top 377.568 x 245.70 um | doc/plan.rst |
-| SLVT share, routed | at most 35% | slice 0.9%, merge 4.9%, top 6.4% | runs/019 |
-| static IR, estimate | top 2.5%, partition 0.5% | top 0.93%, slice 0.46%, merge 0.45% (floorplan) | runs/005, runs/012 |
-| mutants caught | 26 of 30 all, 14 of 20 control | slice 29/17, merge 27/17, top 26/19 | runs/017 |
-| coverage, lines / branches | 90% / 90% | slice 99.2/97.3%, merge 100/100%, top 99.6/99.3% | runs/017 |
+| lanes per slice | 6 to 8 | 8 | cycle model, run record 001 |
+| setup, sign-off | met | slice +81.8 ps, top +79.2 ps | run record 020 |
+| hold, sign-off | met | slice +3.8 ps, top +5.5 ps | run record 020 |
+| flat timing, all registers | met at SS and FF, func and shift | setup +37.4 ps (SS func), hold +5.3 ps (FF) | `make flat-timing`, commit d7d0030 |
+| clock skew over the chip's 26,469 registers | none set | 32.7 ps at SS, 28.2 ps at FF (late) | `make clock-report`, commit d7d0030 |
+| slice cells (synthesis) | ceiling 40,000 (the command passes 1.5 times) | 13,179 | run record 002 |
+| merge cells (synthesis) | ceiling 48,000 (the command passes 1.5 times) | 50,602 (over the ceiling) | run record 020 |
+| top own cells (synthesis) | ceiling 18,000 (the command passes 1.5 times) | 10,722 | run record 020 |
+| outline at freeze | goals | slice 100.44 x 100.44 um, merge 120.528 x 192.24 um, top 377.568 x 245.70 um | implementation plan, RTL freeze |
+| SLVT share, routed | at most 35% | slice 0.9%, merge 4.9%, top 6.4% (run record 019); within the limit at d7d0030 (`make routed-check-floorplan`) | run record 019 |
+| static IR, estimate | top 2.5%, partition 0.5% | top 0.93%, slice 0.46%, merge 0.45% (floorplan) | run records 005, 012 |
+| mutants caught | 26 of 30 all, 14 of 20 control | slice 29/17, merge 27/17, top 26/19 | run record 017 |
+| coverage, lines / branches | 90% / 90% | slice 99.2/97.3%, merge 100/100%, top 99.6/99.3% | run record 017 |
+| B0 ECO cells added or moved | at most 250 | 141 added, 0 moved | `make eco-b0-merge`, commit d7d0030 |
 
-The project's own checks on the routed levels pass: scan shift through all 24
-chains from the top's ports and 4 in each partition, the four-state reset check
-at every level, flat timing in all four sessions, the floorplan checks, and the
-routed equivalence of both partitions to their RTL; each has a self-test that
-was seen to fail on a broken input (runs/019).
+The project's own checks on the routed levels of commit d7d0030 pass: scan
+shift through all 24 chains from the top's ports and 4 in each partition, the
+four-state reset check at every level, flat timing in all four sessions, the
+floorplan checks, and the routed equivalence of both partitions to their RTL.
+Each has a self-test that was seen to fail on a broken input (the clean
+`make signoff` of e89e5d7, run record 020).
+
+The B0 ECO closes on the routed A0 merge unit: 141 cells added and none moved,
+no routing violation, setup +9.7 ps and hold +2.4 ps in the flow's report, and the
+command's frozen, equiv and goals checks pass (`make eco-b0-merge`, commit
+d7d0030). All four chains shift through the B0 netlist, and all 43 control
+outputs are known after reset.
 
 Open:
 
-- The slew misses of the merge unit and the top are on scan_en leaves, where
-  the command's extraction reads 20% to 25% more slew than the flow's own. A
-  wider repair margin did not cure the merge unit's. Sizing its one driver up
-  on a copy of the routed database cleared the check in a trial by hand
-  (runs/019); it must become a scripted ECO stage at both levels, followed by
-  new whole runs.
-- The command's rtl check cannot read the merge unit's RTL within this
-  machine's memory (killed at 39.5 GB). The project's routed equivalence check
-  stands in.
-- The B0 ECO is a draft (runs/018): its layout meets the frozen check and the
-  cell limit (144 cells), but it is not equivalent to the B0 RTL, because A0
-  synthesis drops slice 0's grant ports from the kept write-slot arbiter. A0
-  must keep the arbiter's ports and hold its cells in the kept room, and the
-  ECO must be run again on the current A0, which has changed since.
+- The command's rtl check needs 41.7 GB for the merge unit's RTL on this 47 GB
+  machine. Run alone it passed (run record 020). Inside a whole run, where the
+  other checks share the memory, it is killed, so the merge unit's whole runs
+  end on it. The project's routed equivalence check stands in. The top's levels
+  check waits on the merge unit and stays open with it.
+- B0 has had no whole sign-off run yet (`signoff/sce_merge_b0.toml`,
+  `signoff/sce_top_b0.toml`). Its setup margin in the flow's report is thin
+  (+2.2 to +9.7 ps over the three A0 layouts it was run on), because the A0
+  issue logic was timed against a fixed-priority arbiter of one or two levels. A
+  path budget around the arbiter in A0 would leave more room, but it has not
+  been tried.
+- Some of the merge unit's pout output buffers stand about 150 um from their
+  ports on the south edge. The post-route repair sizes them up (five to BUFx24
+  at commit d7d0030), and two ports still read over 0.32 ns into the unit's own
+  10 fF load, which no limit covers. At the top every pin is within its limit. A
+  buffer near each port would be the better cure, but it moves the floorplan.
 - The merge unit's assertions arm on any reset pulse, as the slice's did before
-  a9dd492; not seen to fail, and left because any edit of the merge RTL moves
-  its netlist.
-- The merge unit synthesizes to 50,541 cells against the ceiling of 48,000 in
+  a9dd492. This has not been seen to fail, and it was left because any edit of
+  the merge RTL moves its netlist.
+- The merge unit synthesizes to 50,602 cells against the ceiling of 48,000 in
   its limits. The command's size check passes up to 1.5 times the ceiling, so
-  it does not show this; it is listed here, not in `signoff/pending`.
-- `make signoff` from a clean checkout of commit 0dd5c17 built every level to
-  GDS in 10 minutes, byte for byte the DEFs of the working build, passed the
-  slice, failed the top on levels with its slew row open, and passed every own
-  check and self-test (runs/019). Its merge run, last in the order because its
-  constraint audit takes over an hour, was stopped in that audit at hand-in, so
-  this `make signoff` did not finish; the merge figures above come from a whole
-  run on the same DEF.
+  it does not show this, and it is listed here, not in `signoff/pending`.
+- `make signoff` ran from a clean checkout of e89e5d7 (run record 020). It
+  passed the slice and every own check, self-test and the B0 ECO steps. The
+  top failed its outline goals, because the merge unit's core had grown by one
+  column of sites, and that was mended in d7d0030. Its last step, the merge
+  unit's run, was stopped before it began, and the whole runs of the merge unit
+  and the top were made on the working build of d7d0030 instead. So no
+  `make signoff` has yet finished end to end.
 
 ## Building
 
