@@ -236,3 +236,11 @@ cells, moved none, left no routing violation, and reached setup +9.7 ps and
 hold +2.4 ps in the flow's report. The command's frozen, equiv and goals
 checks passed (``eco_cells=141``), all four chains shifted, and all 43 control
 outputs were known after reset.
+
+The top on this layout was checked with ``--only goals,electrical,slack,levels``
+beside the merge unit's whole run. Electrical passed (13 of 13) and slack
+passed (36 of 36, setup +80.1 ps at SS, hold +10.8 ps at FF). The goals check
+could not run without the checks that give its figures, and levels failed
+because neither partition has had a run of its own in that build folder. The
+top's die is back at 377.568 x 245.70 um, the outline at freeze. No whole run
+of the top was made on this layout.
