@@ -65,8 +65,8 @@ Each has a self-test that was seen to fail on a broken input (the clean
 `make signoff` of e89e5d7, run record 020).
 
 The B0 ECO closes on the routed A0 merge unit: 141 cells added and none moved,
-no routing violation, setup +9.7 ps and hold +2.4 ps in the flow's report, and the
-command's frozen, equiv and goals checks pass (`make eco-b0-merge`, commit
+no routing violation, setup +9.7 ps and hold +2.4 ps in the flow's report, and
+the command's frozen, equiv and goals checks pass (`make eco-b0-merge`, commit
 d7d0030). All four chains shift through the B0 netlist, and all 43 control
 outputs are known after reset.
 
@@ -115,7 +115,7 @@ Make `build` a link to a scratch folder first, e.g.
 | command | what it does |
 |---|---|
 | `make test` | the CI checks (below) |
-| `make signoff` | every level to GDS, the sign-off command at every level, and the project's own checks on the routed levels with their self-tests (outside CI: about 10 minutes of layout, 13 of the slice's run, an hour of the top's and 75 minutes of the merge unit's) |
+| `make signoff` | every level to GDS, the sign-off command at every level, the project's own checks on the routed levels with their self-tests, and the B0 ECO with its checks (outside CI: about 10 minutes of layout, 13 of the slice's run, an hour of the top's, 20 minutes of own checks and the ECO, and 75 minutes of the merge unit's run) |
 | `make layout` | every level to GDS |
 | `make place` | every level through detailed placement |
 | `make sce_slice-place`, `sce_merge-place`, `sce_top-place` | one level |
@@ -125,7 +125,7 @@ Make `build` a link to a scratch folder first, e.g.
 | `make routed-scan-shift`, `make routed-reset-check` | scan shift and the four-state reset check on the routed netlists (`make scan-shift`, `make reset-check` on the placed ones) |
 | `make sce_slice-equivalence-routed`, `sce_merge-equivalence-routed` | a partition's routed netlist proved equal to its RTL |
 | `make route-figures` | the routed pictures in `doc/figures/` |
-| `make eco-b0-bench`, `make eco-b0-merge` | the B0 bench on the patched RTL, and the draft B0 ECO on the routed merge unit |
+| `make eco-b0-bench`, `make eco-b0-merge` | the B0 bench on the patched RTL, and the B0 ECO on the routed merge unit with the command's frozen, equiv and goals checks |
 | `make early` | the sign-off command's early checks on every level |
 | `make early-ir` | static IR drop on the first floorplans |
 | `make cases` | regenerate `tests/cases/` from the reference model |
@@ -140,8 +140,8 @@ level; the floorplan check of every placed level; and the scan shift test of
 the placed slice with its self-test.
 
 `make test` took 13 min 28 s from a fresh clone with an empty build folder and
-an empty HOME (commit 7943620), and passed. At commit 4e47f97 it passed in
-22 min 31 s, with the top's sign-off run beside it on the machine.
+an empty HOME (commit 7943620), and passed. At commit e89e5d7 it passed in
+16 min 21 s, with a `make signoff` beside it on the machine.
 
 ![Routed top: the four slices and the merge unit as abstracts, the top's own wires on M2 to M7](doc/figures/sce_top_route.png)
 
