@@ -244,3 +244,18 @@ could not run without the checks that give its figures, and levels failed
 because neither partition has had a run of its own in that build folder. The
 top's die is back at 377.568 x 245.70 um, the outline at freeze. No whole run
 of the top was made on this layout.
+
+The merge unit's whole run on the layout of d7d0030, the only whole run on the
+machine, ended open on the rtl row alone:
+
+::
+
+    OPEN  rtl          0 of 1 items passed, 443 s
+    PASS  electrical   13 of 13 items passed, 544 s
+    PASS  slack        36 of 36 items passed, 551 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF OPEN sce_merge (not signed off): 27 passed; open: rtl
+
+Setup slack is +45.1 ps and hold +0.3 ps at sign-off. That hold passes with no
+room, against +2.5 ps in the flow's report, and is a weakness to mend before
+hand-off. The constraint audit took 74 minutes.

@@ -360,3 +360,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - 141 added
      - 020-post-route-slew-and-b0-eco
+   * - merge, whole sign-off on the layout of d7d0030
+     - sce_merge
+     - GDS, SIGNOFF OPEN (rtl, tool)
+     - +45.1
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - -
+     - 50,594
+     - 020-post-route-slew-and-b0-eco

@@ -3,18 +3,18 @@ sce_merge,bench_filter_cycles,85
 sce_merge,bench_lanes,8
 sce_merge,bench_project_cycles,272
 sce_merge,bench_twocol_cycles,148
-sce_merge,cell_area_um2,8460.89
+sce_merge,cell_area_um2,8496.51
 sce_merge,core_area_um2,22499.4
 sce_merge,die_area_um2,23170.3
 sce_merge,excepted_endpoints,0
 sce_merge,exceptions,1
-sce_merge,hold_slack_ns,0.003215
+sce_merge,hold_slack_ns,0.000331
 sce_merge,period_ns,1
-sce_merge,power_mw,46.6606
-sce_merge,setup_slack_ns,0.037676
-sce_merge,synth_cells,50541
+sce_merge,power_mw,46.5843
+sce_merge,setup_slack_ns,0.045099
+sce_merge,synth_cells,50594
 sce_merge,timed_endpoints,36752
-sce_merge,wire_length_um,510452
+sce_merge,wire_length_um,488911
 sce_slice,bench_filter_cycles,85
 sce_slice,bench_lanes,8
 sce_slice,bench_project_cycles,272

@@ -34,7 +34,7 @@ estimates.
 | level | whole sign-off run | result | misses (`signoff/pending`) |
 |---|---|---|---|
 | sce_slice | `make signoff`, clean checkout of e89e5d7 (DEF the same at d7d0030) | SIGNOFF PASS, 28 passed | none |
-| sce_merge | working build of d7d0030 | running at hand-in; every check that had ended passed, rtl open | rtl check killed for memory inside a whole run (`tool:`) |
+| sce_merge | working build of d7d0030 | SIGNOFF OPEN, 27 passed | rtl check killed for memory inside a whole run (`tool:`) |
 | sce_top | `make signoff`, clean checkout of e89e5d7 | SIGNOFF FAIL, 26 passed | levels (open); the goals and the stale slew row failed there, both mended in d7d0030 |
 
 | target | limit | measured | run |
@@ -43,8 +43,8 @@ estimates.
 | projection pass, fully active | 256 + 24 = 280 cycles | 272 | bench `workload`, commit 898f158 |
 | two-column pass, fully active | 128 + 24 = 152 cycles | 148 | bench `twocol`, commit 898f158 |
 | lanes per slice | 6 to 8 | 8 | cycle model, run record 001 |
-| setup, sign-off | met | slice +81.8 ps, top +79.2 ps | run record 020 |
-| hold, sign-off | met | slice +3.8 ps, top +5.5 ps | run record 020 |
+| setup, sign-off | met | slice +81.8 ps, merge +45.1 ps, top +79.2 ps (+80.1 ps at d7d0030, slack check only) | run record 020 |
+| hold, sign-off | met | slice +3.8 ps, merge +0.3 ps, top +5.5 ps (+10.8 ps at d7d0030, slack check only) | run record 020 |
 | flat timing, all registers | met at SS and FF, func and shift | setup +37.4 ps (SS func), hold +5.3 ps (FF) | `make flat-timing`, commit d7d0030 |
 | clock skew over the chip's 26,469 registers | none set | 32.7 ps at SS, 28.2 ps at FF (late) | `make clock-report`, commit d7d0030 |
 | slice cells (synthesis) | ceiling 40,000 (the command passes 1.5 times) | 13,179 | run record 002 |
@@ -88,6 +88,9 @@ Open:
   at commit d7d0030), and two ports still read over 0.32 ns into the unit's own
   10 fF load, which no limit covers. At the top every pin is within its limit. A
   buffer near each port would be the better cure, but it moves the floorplan.
+- The merge unit's hold slack at sign-off is +0.3 ps (d7d0030), which passes
+  with no room. The flow's report read +2.5 ps, so the 25 ps hold margin of
+  repair is not what sign-off sees there.
 - The merge unit's assertions arm on any reset pulse, as the slice's did before
   a9dd492. This has not been seen to fail, and it was left because any edit of
   the merge RTL moves its netlist.
