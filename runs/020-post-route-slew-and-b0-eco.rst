@@ -258,4 +258,4 @@ machine, ended open on the rtl row alone:
 
 Setup slack is +45.1 ps and hold +0.3 ps at sign-off. That hold passes with no
 room, against +2.5 ps in the flow's report, and is a weakness to mend before
-hand-off. The constraint audit took 74 minutes.
+hand-off. The whole run took 81 minutes.
