@@ -62,9 +62,13 @@ test:
 # SIGN-OFF
 # Every level from its RTL to GDS, then the sign-off command at every level, one run at a time, the
 # project's own checks on the routed levels, and the B0 ECO. A failed step does not stop the next, and
-# the last line names every step that failed. The merge unit's run goes last, because its constraint
-# audit takes over an hour.
+# the last line names every step that failed. The partitions' runs go before the top's, whose levels
+# check reads their verdicts (LEVELS lists them in that order).
 SIGNOFF_RUNS := $(foreach level,$(LEVELS),signoff-$(level))
+# The merge unit's RTL equivalence check alone takes about 42 GB; with the command's default share of
+# the cores the checks beside it took the rest of a 48 GB machine, and it was killed (run record 020).
+# Three cores leave fewer checks beside it.
+SIGNOFF_CORES_sce_merge := 3
 SIGNOFF_OWN := routed-check-floorplan routed-scan-shift routed-reset-check flat-timing clock-report \
     $(foreach level,$(TOP_PARTITIONS),$(level)-equivalence-routed)
 SIGNOFF_SELFTESTS := check-floorplan-selftest scan-shift-selftest reset-check-selftest flat-timing-selftest \
@@ -78,10 +82,10 @@ layout:
 	$(MAKE) --no-print-directory sce_top-route
 
 $(SIGNOFF_RUNS): signoff-%:
-	signoff run signoff/$*.toml --record --out $(BUILD_DIR)/signoff/$*.full
+	signoff run signoff/$*.toml $(if $(SIGNOFF_CORES_$*),-j $(SIGNOFF_CORES_$*)) --record --out $(BUILD_DIR)/signoff/$*.full
 
 signoff: layout
-	@failed=; for step in $(filter-out signoff-sce_merge,$(SIGNOFF_RUNS)) $(SIGNOFF_OWN) $(SIGNOFF_SELFTESTS) $(SIGNOFF_ECO) signoff-sce_merge; do \
+	@failed=; for step in $(SIGNOFF_RUNS) $(SIGNOFF_OWN) $(SIGNOFF_SELFTESTS) $(SIGNOFF_ECO); do \
 	    echo "make signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED$$failed"; exit 1; fi; \
