@@ -144,3 +144,84 @@ eco-b0-equivalence: $(sce_merge_b0_DIR)/equivalence/sce_merge.v
 	$(EQUIVALENCE) sce_merge $< $(sce_merge_b0_DIR)/synth/stages $(sce_merge_b0_DIR)/equivalence/run $(sce_merge_b0_RTL)
 
 eco-b0-merge: eco-b0-check
+
+# B0 TOP
+# The top's own netlist and layout are A0's. The merge unit's outline and pins are frozen by the ECO, so
+# only its views and its GDS change.
+sce_top_b0_DIR := $(BUILD_DIR)/sce_top_b0
+sce_top_b0_RESULTS := $(sce_top_b0_DIR)/results/asap7/sce_top/base
+
+# MERGE UNIT VIEWS
+# The A0 view rule on the ECO's database. The rule names its folder after the level, so it is evaluated
+# with the ECO folder as the build root, and the views are copied beside the B0 database from there.
+# top.mk keeps the rule as it is, because the A0 top's stage stamps hash that file.
+ECO_B0_VIEW_DIR := $(ECO_B0_DIR)/sce_merge/views
+ECO_B0_VIEWS := sce_merge.lef $(foreach corner,$(VIEW_CORNERS),sce_merge_$(corner).lib)
+ECO_B0_BUILD_DIR := $(BUILD_DIR)
+ECO_B0_A0_MERGE_RESULTS := $(sce_merge_RESULTS)
+override BUILD_DIR := $(ECO_B0_DIR)
+sce_merge_RESULTS := $(sce_merge_b0_RESULTS)
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_view,sce_merge,$(corner))))
+override BUILD_DIR := $(ECO_B0_BUILD_DIR)
+sce_merge_RESULTS := $(ECO_B0_A0_MERGE_RESULTS)
+
+$(ECO_B0_VIEW_DIR)/sce_merge.lef: $(ECO_B0_VIEW_DIR)/sce_merge_slow.lib
+
+$(addprefix $(sce_merge_b0_DIR)/views/,$(ECO_B0_VIEWS)): $(sce_merge_b0_DIR)/views/%: $(ECO_B0_VIEW_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# NETLIST
+$(sce_top_b0_DIR)/synth/sce_top.v: $(sce_top_DIR)/synth/sce_top.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# LAYOUT
+# The A0 top's DEF holds only if the B0 merge unit keeps the A0 outline and pins. Its LEF from the MACRO
+# line to the obstructions must match the A0 one line for line.
+LEF_OUTLINE = sed -n '/^MACRO /,/^ *OBS/p'
+
+$(sce_top_b0_DIR)/signoff/final.def: $(sce_top_DIR)/signoff/final.def $(sce_merge_DIR)/views/sce_merge.lef \
+    $(sce_merge_b0_DIR)/views/sce_merge.lef
+	@mkdir -p $(@D)
+	$(LEF_OUTLINE) $(sce_merge_DIR)/views/sce_merge.lef > $(@D)/sce_merge_a0.outline
+	$(LEF_OUTLINE) $(sce_merge_b0_DIR)/views/sce_merge.lef > $(@D)/sce_merge_b0.outline
+	@grep -q '^ *SIZE ' $(@D)/sce_merge_a0.outline && grep -q '^ *PIN ' $(@D)/sce_merge_a0.outline || \
+	    (echo "B0 top: no outline or pins found in $(sce_merge_DIR)/views/sce_merge.lef"; exit 1)
+	@diff $(@D)/sce_merge_a0.outline $(@D)/sce_merge_b0.outline > $(@D)/sce_merge_outline.diff || \
+	    (head -20 $(@D)/sce_merge_outline.diff; echo "B0 top: the B0 merge unit's outline or pins differ from A0"; exit 1)
+	@echo "B0 top: merge unit $$(awk '/^ *SIZE /{ print $$2 " by " $$4 " um"; exit }' $(@D)/sce_merge_b0.outline)" \
+	    "with $$(grep -c '^ *PIN ' $(@D)/sce_merge_b0.outline) pins, as in A0"
+	cp $< $@
+
+# GDS
+# The open flow's GDS step on a copy of the A0 top's DEF, with the B0 merge unit's LEF and GDS in place
+# of the A0 ones. The copy stays in its own results folder, since the merge finds its LEFs from there.
+ECO_B0_TOP_LEFS := $(BUILD_DIR)/sce_slice/views/sce_slice.lef $(sce_merge_b0_DIR)/views/sce_merge.lef
+ECO_B0_TOP_GDS := $(BUILD_DIR)/sce_slice/signoff/final.gds $(sce_merge_b0_DIR)/signoff/final.gds
+
+$(sce_top_b0_RESULTS)/6_final.def: $(sce_top_RESULTS)/6_final.odb
+	@mkdir -p $(@D) $(sce_top_b0_DIR)/logs/asap7/sce_top/base
+	cp $(sce_top_RESULTS)/6_final.def $@
+
+# The A0 top's own flow call. Private, so that no A0 prerequisite is rebuilt with these values.
+$(sce_top_b0_DIR)/signoff/final.gds: private sce_top_DIR := $(sce_top_b0_DIR)
+$(sce_top_b0_DIR)/signoff/final.gds: private PARTITION_LEFS := $(ECO_B0_TOP_LEFS)
+$(sce_top_b0_DIR)/signoff/final.gds: private PARTITION_GDS := $(ECO_B0_TOP_GDS)
+$(sce_top_b0_DIR)/signoff/final.gds: $(sce_top_b0_RESULTS)/6_final.def $(ECO_B0_TOP_LEFS) $(ECO_B0_TOP_GDS)
+	@mkdir -p $(@D)
+	$(sce_top_ORFS) do-gds > $(sce_top_b0_DIR)/gds.log 2>&1 || (tail -30 $(sce_top_b0_DIR)/gds.log; exit 1)
+	cp $(sce_top_b0_RESULTS)/6_final.gds $@
+
+ECO_B0_TOP_FILES := $(addprefix $(sce_merge_b0_DIR)/views/,$(ECO_B0_VIEWS)) $(sce_top_b0_DIR)/synth/sce_top.v \
+    $(sce_top_b0_DIR)/signoff/final.def $(sce_top_b0_DIR)/signoff/final.gds
+
+.PHONY: eco-b0-top eco-b0-top-check
+eco-b0-top: $(ECO_B0_TOP_FILES)
+
+# TOP TIMING
+# Slack, electrical rules and corners of the B0 top against the B0 merge unit's views. The levels check
+# stays open until the B0 merge unit has a whole sign-off run of its own.
+eco-b0-top-check: $(ECO_B0_TOP_FILES) $(ECO_B0_DIR)/copy.done
+	signoff run signoff/sce_top_b0.toml --only slack,electrical,corners,levels -j $(SIGNOFF_CORES) -D build=$(BUILD_DIR) \
+	    --out $(BUILD_DIR)/signoff/sce_top_b0.timing
