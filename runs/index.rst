@@ -371,3 +371,58 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - 50,594
      - 020-post-route-slew-and-b0-eco
+   * - slice, make signoff from a clean checkout of 95234c6
+     - sce_slice
+     - GDS, SIGNOFF PASS
+     - +81.8
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - -
+     - 13,179
+     - 021-whole-signoff-every-level
+   * - merge, make signoff from a clean checkout of 95234c6 (three cores)
+     - sce_merge
+     - GDS, SIGNOFF PASS
+     - +45.1
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - -
+     - 50,594
+     - 021-whole-signoff-every-level
+   * - top, make signoff from a clean checkout of 95234c6
+     - sce_top
+     - GDS, SIGNOFF PASS
+     - +80.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - -
+     - 10,819
+     - 021-whole-signoff-every-level
+   * - flat timing, clean checkout of 95234c6
+     - all
+     - GDS, every session passed
+     - +37.4
+     - 0
+     - +5.3 (FF)
+     - -
+     - -
+     - -
+     - -
+     - 021-whole-signoff-every-level
+   * - B0 merge unit, layout and timing checks (working build)
+     - sce_merge_b0
+     - GDS, SIGNOFF PARTIAL, 7 passed
+     - +23.2
+     - 0
+     - +0.16
+     - -
+     - 0
+     - -
+     - 141 added
+     - 021-whole-signoff-every-level

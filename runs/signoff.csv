@@ -35,17 +35,17 @@ sce_top,bench_filter_cycles,85
 sce_top,bench_lanes,8
 sce_top,bench_project_cycles,272
 sce_top,bench_twocol_cycles,148
-sce_top,cell_area_um2,3364.15
+sce_top,cell_area_um2,3535.37
 sce_top,core_area_um2,91426.9
 sce_top,die_area_um2,92768.5
 sce_top,excepted_endpoints,0
 sce_top,exceptions,1
 sce_top,filter_pass_latency_cycles,21
-sce_top,hold_slack_ns,0.002797
+sce_top,hold_slack_ns,0.010793
 sce_top,period_ns,1
-sce_top,power_mw,160.786
+sce_top,power_mw,207.634
 sce_top,project_pass_latency_cycles,16
-sce_top,setup_slack_ns,0.081236
-sce_top,synth_cells,10817
+sce_top,setup_slack_ns,0.080052
+sce_top,synth_cells,10819
 sce_top,timed_endpoints,19390
-sce_top,wire_length_um,554002
+sce_top,wire_length_um,563011

@@ -21,21 +21,25 @@ Every level is built from RTL to GDS by `make layout`: scan chains stitched by
 location, a clock tree at every level, zero global-route overflow, a post-route
 slew repair, and no DRC marker in the router's own check. The RTL is frozen at
 commit a9dd492 (implementation plan, RTL freeze), and the outlines at freeze
-are goals of the sign-off configurations. The design is **not signed off**:
-the merge unit's rtl check cannot run inside a whole sign-off run on this
-machine, so neither the merge unit nor the top (whose levels check waits for
-the merge unit) can pass. Every miss stands in `signoff/pending` with its
-figure. Short excerpts of the runs' reports are in `signoff/reports/`. The
-figures below come from the runs named in the last column (records in `runs/`,
-table in `runs/index.rst`). Figures that touch the SRAMs rest on their
-typical-only views, and IR and power rest on estimated activity, so those are
-estimates.
+are goals of the sign-off configurations.
 
-| level | whole sign-off run | result | misses (`signoff/pending`) |
+**A0 is signed off.** `make signoff` from a clean checkout of commit 95234c6
+gave SIGNOFF PASS at every level, and every own check and self-test passed
+(run record 021). `signoff/pending` is empty. Short excerpts of the runs'
+reports are in `signoff/reports/`. The figures below come from the runs named
+in the last column (records in `runs/`, table in `runs/index.rst`). Figures
+that touch the SRAMs rest on their typical-only views, and IR and power rest on
+estimated activity, so those are estimates.
+
+| level | whole sign-off run | result | time |
 |---|---|---|---|
-| sce_slice | `make signoff`, clean checkout of e89e5d7 (DEF the same at d7d0030) | SIGNOFF PASS, 28 passed | none |
-| sce_merge | working build of d7d0030 | SIGNOFF OPEN, 27 passed | rtl check killed for memory inside a whole run (`tool:`) |
-| sce_top | `make signoff`, clean checkout of e89e5d7 | SIGNOFF FAIL, 26 passed | levels (open); the goals and the stale slew row failed there, both mended in d7d0030 |
+| sce_slice | `make signoff`, clean checkout of 95234c6 | SIGNOFF PASS, 28 passed | 13 min |
+| sce_merge | `make signoff`, clean checkout of 95234c6 | SIGNOFF PASS, 28 passed | 2 h 48 min |
+| sce_top | `make signoff`, clean checkout of 95234c6 | SIGNOFF PASS, 29 passed (levels included) | 55 min |
+
+The merge unit's rtl check needs about 42 GB. On this 47 GB machine its run
+was given three cores (`make signoff` does that) and the machine a 24 GB swap
+file. Without them the check was killed for memory inside a whole run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,67 +47,67 @@ estimates.
 | projection pass, fully active | 256 + 24 = 280 cycles | 272 | bench `workload`, commit 898f158 |
 | two-column pass, fully active | 128 + 24 = 152 cycles | 148 | bench `twocol`, commit 898f158 |
 | lanes per slice | 6 to 8 | 8 | cycle model, run record 001 |
-| setup, sign-off | met | slice +81.8 ps, merge +45.1 ps, top +79.2 ps (+80.1 ps at d7d0030, slack check only) | run record 020 |
-| hold, sign-off | met | slice +3.8 ps, merge +0.3 ps, top +5.5 ps (+10.8 ps at d7d0030, slack check only) | run record 020 |
-| flat timing, all registers | met at SS and FF, func and shift | setup +37.4 ps (SS func), hold +5.3 ps (FF) | `make flat-timing`, commit d7d0030 |
-| clock skew over the chip's 26,469 registers | none set | 32.7 ps at SS, 28.2 ps at FF (late) | `make clock-report`, commit d7d0030 |
+| setup, sign-off | met | slice +81.8 ps, merge +45.1 ps, top +80.1 ps | run record 021 |
+| hold, sign-off | met | slice +3.8 ps, merge +0.3 ps, top +10.8 ps | run record 021 |
+| flat timing, all registers | met at SS and FF, func and shift | setup +37.4 ps (SS func), hold +5.3 ps (FF) | `make flat-timing`, run record 021 |
+| clock skew over the chip's 26,469 registers | none set | 32.7 ps at SS, 28.2 ps at FF (late) | `make clock-report`, run record 021 |
 | slice cells (synthesis) | ceiling 40,000 (the command passes 1.5 times) | 13,179 | run record 002 |
 | merge cells (synthesis) | ceiling 48,000 (the command passes 1.5 times) | 50,602 (over the ceiling) | run record 020 |
 | top own cells (synthesis) | ceiling 18,000 (the command passes 1.5 times) | 10,722 | run record 020 |
 | outline at freeze | goals | slice 100.44 x 100.44 um, merge 120.528 x 192.24 um, top 377.568 x 245.70 um | implementation plan, RTL freeze |
-| SLVT share, routed | at most 35% | slice 0.9%, merge 4.9%, top 6.4% (run record 019); within the limit at d7d0030 (`make routed-check-floorplan`) | run record 019 |
+| SLVT share, routed | at most 35% | slice 0.9%, merge 6.6%, top's own cells 4.9% | `make routed-check-floorplan`, run record 021 |
 | static IR, estimate | top 2.5%, partition 0.5% | top 0.93%, slice 0.46%, merge 0.45% (floorplan) | run records 005, 012 |
 | mutants caught | 26 of 30 all, 14 of 20 control | slice 29/17, merge 27/17, top 26/19 | run record 017 |
 | coverage, lines / branches | 90% / 90% | slice 99.2/97.3%, merge 100/100%, top 99.6/99.3% | run record 017 |
-| B0 ECO cells added or moved | at most 250 | 141 added, 0 moved | `make eco-b0-merge`, commit d7d0030 |
+| B0 ECO cells added or moved | at most 250 | 141 added, 0 moved | `make eco-b0-merge`, run record 021 |
 
-The project's own checks on the routed levels of commit d7d0030 pass: scan
-shift through all 24 chains from the top's ports and 4 in each partition, the
-four-state reset check at every level, flat timing in all four sessions, the
-floorplan checks, and the routed equivalence of both partitions to their RTL.
-Each has a self-test that was seen to fail on a broken input (the clean
-`make signoff` of e89e5d7, run record 020).
+The project's own checks on the routed levels pass in the same `make signoff`:
+scan shift through all 24 chains from the top's ports and 4 in each partition,
+the four-state reset check at every level, flat timing in all four sessions,
+the floorplan checks, and the routed equivalence of both partitions to their
+RTL. Each has a self-test that was seen to fail on a broken input in that run.
+`make signoff` took about 4 h 30 min end to end.
 
 The B0 ECO closes on the routed A0 merge unit: 141 cells added and none moved,
-no routing violation, setup +9.7 ps and hold +2.4 ps in the flow's report, and
-the command's frozen, equiv and goals checks pass (`make eco-b0-merge`, commit
-d7d0030). All four chains shift through the B0 netlist, and all 43 control
-outputs are known after reset.
+no routing violation, and the command's frozen, equiv and goals checks pass
+(`make eco-b0-merge`). All four chains shift through the B0 netlist, and all 43
+control outputs are known after reset. On the B0 merge unit the command's
+slack, electrical, corners, parasitics, routing, DRC and LVS checks pass
+(setup +23.2 ps, hold +0.16 ps), and on the B0 top (`make eco-b0-top-check`)
+the slack, electrical and corners checks pass (setup +80.0 ps, hold +10.8 ps), while its levels check waits for a whole run of the B0 merge unit (run record 021).
 
 Open:
 
-- The command's rtl check needs 41.7 GB for the merge unit's RTL on this 47 GB
-  machine. Run alone it passed (run record 020). Inside a whole run, where the
-  other checks share the memory, it is killed, so the merge unit's whole runs
-  end on it. The project's routed equivalence check stands in. The top's levels
-  check waits on the merge unit and stays open with it.
-- B0 has had no whole sign-off run yet (`signoff/sce_merge_b0.toml`,
-  `signoff/sce_top_b0.toml`). Its setup margin in the flow's report is thin
-  (+2.2 to +9.7 ps over the three A0 layouts it was run on), because the A0
-  issue logic was timed against a fixed-priority arbiter of one or two levels. A
-  path budget around the arbiter in A0 would leave more room, but it has not
-  been tried.
+- B0 has had no whole sign-off run (`signoff/sce_merge_b0.toml`,
+  `signoff/sce_top_b0.toml`). Not run on it: the bench, mutants, gatesim and
+  rtl checks, the constraint audit, and the top's DRC and LVS. The A0 issue
+  logic was timed against a fixed-priority arbiter of one or two levels, so B0's
+  setup margin is the smaller. A path budget around the arbiter in A0 would
+  leave more room, but it has not been tried.
+- Hold is thin where a partition's scan_in port feeds the first flop of a chain:
+  +0.33 ps at the merge unit (+0.16 ps in B0) and +3.8 ps at the slice, against
+  the partitions' own port budgets. The flow's report reads +2.5 ps on the
+  merge path, because its SDC takes the scan inputs' minimum delay as 0 against
+  a register's clock. At the top those pins are driven by the top's scan wiring,
+  and flat hold is +5.3 ps.
 - Some of the merge unit's pout output buffers stand about 150 um from their
-  ports on the south edge. The post-route repair sizes them up (five to BUFx24
-  at commit d7d0030), and two ports still read over 0.32 ns into the unit's own
-  10 fF load, which no limit covers. At the top every pin is within its limit. A
+  ports on the south edge. The post-route repair sizes them up (five to
+  BUFx24), and two ports still read over 0.32 ns into the unit's own 10 fF
+  load, which no limit covers. At the top every pin is within its limit. A
   buffer near each port would be the better cure, but it moves the floorplan.
-- The merge unit's hold slack at sign-off is +0.3 ps (d7d0030), which passes
-  with no room. The flow's report read +2.5 ps, so the 25 ps hold margin of
-  repair is not what sign-off sees there.
+- Five mutants survive at the merge unit (15, 94 and 102 on the reset value of
+  the compactor's queue copy, 16 and 19 on a rival term). The first three need
+  a bench at the merge unit's own ports that starts a pass right after reset,
+  which has not been written. For the other two, we believe no input shows
+  them, but there is no proof (run record 017).
 - The merge unit's assertions arm on any reset pulse, as the slice's did before
   a9dd492. This has not been seen to fail, and it was left because any edit of
   the merge RTL moves its netlist.
-- The merge unit synthesizes to 50,602 cells against the ceiling of 48,000 in
+- The merge unit synthesizes to 50,602 cells (50,594 by the command's count) against the ceiling of 48,000 in
   its limits. The command's size check passes up to 1.5 times the ceiling, so
   it does not show this, and it is listed here, not in `signoff/pending`.
-- `make signoff` ran from a clean checkout of e89e5d7 (run record 020). It
-  passed the slice and every own check, self-test and the B0 ECO steps. The
-  top failed its outline goals, because the merge unit's core had grown by one
-  column of sites, and that was mended in d7d0030. Its last step, the merge
-  unit's run, was stopped before it began, and the whole runs of the merge unit
-  and the top were made on the working build of d7d0030 instead. So no
-  `make signoff` has yet finished end to end.
+- The merge unit's whole run needs about 42 GB for its rtl check and took
+  2 h 48 min on three cores. On a machine with less memory it will be killed.
 
 ## Building
 
@@ -118,7 +122,7 @@ Make `build` a link to a scratch folder first, e.g.
 | command | what it does |
 |---|---|
 | `make test` | the CI checks (below) |
-| `make signoff` | every level to GDS, the sign-off command at every level, the project's own checks on the routed levels with their self-tests, and the B0 ECO with its checks (outside CI: about 10 minutes of layout, 13 of the slice's run, an hour of the top's, 20 minutes of own checks and the ECO, and 75 minutes of the merge unit's run) |
+| `make signoff` | every level to GDS, the sign-off command at every level, the project's own checks on the routed levels with their self-tests, and the B0 ECO with its checks (outside CI: about 4 h 30 min, of which 10 minutes of layout, 13 of the slice's run, 2 h 48 min of the merge unit's, 55 minutes of the top's, and 20 of own checks and the ECO) |
 | `make layout` | every level to GDS |
 | `make place` | every level through detailed placement |
 | `make sce_slice-place`, `sce_merge-place`, `sce_top-place` | one level |
@@ -129,6 +133,7 @@ Make `build` a link to a scratch folder first, e.g.
 | `make sce_slice-equivalence-routed`, `sce_merge-equivalence-routed` | a partition's routed netlist proved equal to its RTL |
 | `make route-figures` | the routed pictures in `doc/figures/` |
 | `make eco-b0-bench`, `make eco-b0-merge` | the B0 bench on the patched RTL, and the B0 ECO on the routed merge unit with the command's frozen, equiv and goals checks |
+| `make eco-b0-top`, `make eco-b0-top-check` | the B0 top (the B0 merge unit's views and GDS in the A0 top) and the command's slack, electrical, corners and levels checks on it |
 | `make early` | the sign-off command's early checks on every level |
 | `make early-ir` | static IR drop on the first floorplans |
 | `make cases` | regenerate `tests/cases/` from the reference model |
@@ -143,8 +148,8 @@ level; the floorplan check of every placed level; and the scan shift test of
 the placed slice with its self-test.
 
 `make test` took 13 min 28 s from a fresh clone with an empty build folder and
-an empty HOME (commit 7943620), and passed. At commit e89e5d7 it passed in
-16 min 21 s, with a `make signoff` beside it on the machine.
+an empty HOME (commit 7943620), and passed. At commit 7616488 it passed in
+16 min 13 s, with a `make signoff` beside it on the machine.
 
 ![Routed top: the four slices and the merge unit as abstracts, the top's own wires on M2 to M7](doc/figures/sce_top_route.png)
 
