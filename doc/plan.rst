@@ -419,12 +419,14 @@ Sign-off
 --------
 
 ``make signoff`` builds every level from its RTL to GDS, runs the sign-off
-command on each level in turn (both modes in every run, the merge unit last
-because its constraint audit takes over an hour), and then the project's own
+command on each level in turn (both modes in every run, the partitions before
+the top, whose levels check reads their verdicts), and then the project's own
 checks on the routed levels: the floorplan check, the scan shift test, the
 reset check, flat timing with the clock report, the equivalence of each
 partition's routed netlist to its RTL, and the self-test of each of these.
 It also runs the B0 ECO on the routed merge unit, with the command's frozen,
 equiv and goals checks and the scan shift and reset checks on the B0 netlist.
 A failed step does not stop the others, and the last line names every step
-that failed. It runs outside CI.
+that failed. It runs outside CI. The merge unit's run gets three cores,
+because its RTL equivalence check alone takes about 42 GB and was killed when
+more checks ran beside it.
