@@ -66,15 +66,16 @@ scan shift through all 24 chains from the top's ports and 4 in each partition,
 the four-state reset check at every level, flat timing in all four sessions,
 the floorplan checks, and the routed equivalence of both partitions to their
 RTL. Each has a self-test that was seen to fail on a broken input in that run.
-`make signoff` took about 4 h 30 min end to end.
+`make signoff` took 4 h 17 min end to end.
 
 The B0 ECO closes on the routed A0 merge unit: 141 cells added and none moved,
 no routing violation, and the command's frozen, equiv and goals checks pass
 (`make eco-b0-merge`). All four chains shift through the B0 netlist, and all 43
 control outputs are known after reset. On the B0 merge unit the command's
 slack, electrical, corners, parasitics, routing, DRC and LVS checks pass
-(setup +23.2 ps, hold +0.16 ps), and on the B0 top (`make eco-b0-top-check`)
-the slack, electrical and corners checks pass (setup +80.0 ps, hold +10.8 ps), while its levels check waits for a whole run of the B0 merge unit (run record 021).
+(setup +23.2 ps, hold +0.16 ps). On the B0 top (`make eco-b0-top-check`) the
+slack, electrical and corners checks pass (setup +80.0 ps, hold +10.8 ps), and
+its levels check waits for a whole run of the B0 merge unit (run record 021).
 
 Open:
 
@@ -103,9 +104,10 @@ Open:
 - The merge unit's assertions arm on any reset pulse, as the slice's did before
   a9dd492. This has not been seen to fail, and it was left because any edit of
   the merge RTL moves its netlist.
-- The merge unit synthesizes to 50,602 cells (50,594 by the command's count) against the ceiling of 48,000 in
-  its limits. The command's size check passes up to 1.5 times the ceiling, so
-  it does not show this, and it is listed here, not in `signoff/pending`.
+- The merge unit synthesizes to 50,602 cells (50,594 by the command's count)
+  against the ceiling of 48,000 in its limits. The command's size check passes
+  up to 1.5 times the ceiling, so it does not show this, and it is listed here,
+  not in `signoff/pending`.
 - The merge unit's whole run needs about 42 GB for its rtl check and took
   2 h 48 min on three cores. On a machine with less memory it will be killed.
 
@@ -122,7 +124,7 @@ Make `build` a link to a scratch folder first, e.g.
 | command | what it does |
 |---|---|
 | `make test` | the CI checks (below) |
-| `make signoff` | every level to GDS, the sign-off command at every level, the project's own checks on the routed levels with their self-tests, and the B0 ECO with its checks (outside CI: about 4 h 30 min, of which 10 minutes of layout, 13 of the slice's run, 2 h 48 min of the merge unit's, 55 minutes of the top's, and 20 of own checks and the ECO) |
+| `make signoff` | every level to GDS, the sign-off command at every level, the project's own checks on the routed levels with their self-tests, and the B0 ECO with its checks (outside CI: about 4 h 20 min, of which 10 minutes of layout, 13 of the slice's run, 2 h 48 min of the merge unit's, 55 minutes of the top's, and 20 of own checks and the ECO) |
 | `make layout` | every level to GDS |
 | `make place` | every level through detailed placement |
 | `make sce_slice-place`, `sce_merge-place`, `sce_top-place` | one level |
