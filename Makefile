@@ -91,6 +91,28 @@ signoff: layout
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED$$failed"; exit 1; fi; \
 	echo "make signoff: SIGNOFF PASS at every level, and every own check passed"
 
+# B0 SIGN-OFF
+# Whole runs of the B0 merge unit and then of the B0 top, after make signoff-sce_slice. The top's levels
+# check reads both partitions' verdicts. The B0 merge unit's run needs as much memory as the A0 one.
+SIGNOFF_B0_RUNS := signoff-sce_merge_b0 signoff-sce_top_b0
+SIGNOFF_CORES_sce_merge_b0 := 3
+
+.PHONY: signoff-b0 $(SIGNOFF_B0_RUNS)
+signoff-sce_merge_b0: $(sce_merge_b0_DIR)/signoff/final.def $(sce_merge_b0_DIR)/signoff/a0.def \
+    $(sce_merge_b0_DIR)/synth/sce_merge.v $(ECO_B0_DIR)/copy.done
+signoff-sce_top_b0: $(ECO_B0_TOP_FILES) $(ECO_B0_DIR)/copy.done
+
+$(SIGNOFF_B0_RUNS): signoff-%:
+	signoff run signoff/$*.toml $(if $(SIGNOFF_CORES_$*),-j $(SIGNOFF_CORES_$*)) --record -D build=$(BUILD_DIR) \
+	    --out $(BUILD_DIR)/signoff/$*.full
+
+signoff-b0:
+	@failed=; for step in $(SIGNOFF_B0_RUNS) eco-b0-scan-shift eco-b0-reset-check; do \
+	    echo "make signoff-b0: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff-b0: FAILED$$failed"; exit 1; fi; \
+	echo "make signoff-b0: SIGNOFF PASS on the B0 merge unit and top, and its scan and reset checks passed"
+
 # ROUTED PICTURES
 # From each level's sign-off DEF; at the top the partitions are their abstracts. Microns a pixel:
 ROUTE_RESOLUTION_sce_slice := 0.15
