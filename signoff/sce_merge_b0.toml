@@ -1,5 +1,8 @@
 include = "signoff/sce_merge.limits.toml"
 design = "$design"
+# The RTL reader passed the 15 minutes of a patience of 3 in a run that shared the machine's memory, and
+# the constraint audit needed six times the default in A0.
+patience = 8
 
 # The build folder of the layout under judgement; signoff run ... -D build=FOLDER for another.
 # -D design=designs/sce_merge.json puts the A0 merge unit under the B0 bench.

@@ -1,5 +1,7 @@
 include = "signoff/sce_top.limits.toml"
 design = "$design"
+# As in A0: the constraint audit and the RTL reader need six times the default patience.
+patience = 6
 
 # The build folder of the layout under judgement; signoff run ... -D build=FOLDER for another.
 # -D design=designs/sce_top.json puts the A0 top under the B0 bench.
