@@ -56,6 +56,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties scan_out low"
 
+# MERGE PORT BENCH
+# The merge unit alone, with the top and the slices modelled at its ports. Through the top a pass needs
+# a config packet and 1,024 load beats after a reset, so only this bench starts a pass in the first
+# cycle out of reset, or reads the partial outputs back right after one.
+[[extra_bench]]
+top = "sce_merge_tb"
+files = ["tb/sce_merge_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # OUTLINE AT RTL FREEZE
 # The floorplan sized the core at the specification's 46% utilization: 7,531.9 um2 of standard cells in
 # the synthesized scan netlist and 2,809.0 um2 of banks, on a 118.368 x 190.08 um core and a

@@ -77,6 +77,13 @@ files = [
 ]
 plusargs = ["+test=skew +cases=$build/eco/b0/tests/cases +revision=B0"]
 
+# MERGE PORT BENCH
+# As in A0. Its checks hold under either write-slot order.
+[[extra_bench]]
+top = "sce_merge_tb"
+files = ["tb/sce_merge_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # FROZEN A0 LAYOUT
 # The outline is kept, so A0's die and core goals hold for B0 as well.
 [frozen]
