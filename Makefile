@@ -6,7 +6,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/eco.mk
 
-.PHONY: all test ci ci-function ci-layout cases model-check designs function early place
+.PHONY: all test ci ci-function ci-layout cases model-check designs function early place mutant-proofs
 
 all: place
 
@@ -22,6 +22,15 @@ model-check:
 
 designs:
 	python3 flow/write_designs.py
+
+# MUTANT PROOFS
+# Surviving mutants of the merge unit that no input can show, each proved on the compactor alone against
+# the original, then a change that the proof must find (run record 022).
+MUTANT_PROOFS := queued_hold_1 queued_hold_3 queued_hold_4
+
+mutant-proofs:
+	for change in $(MUTANT_PROOFS); do tests/mutants/prove.sh $$change $(BUILD_DIR)/mutants/$$change 300 || exit 1; done
+	tests/mutants/prove.sh credit_hold $(BUILD_DIR)/mutants/credit_hold 300; test $$? -eq 1
 
 # FUNCTION
 # The bench, coverage and mutants at every level; a partition is tested where it stands in the top.
