@@ -54,9 +54,12 @@ module sce_merge_compactor_contract
   assign word_valid = word_offer && (pass_active || pass_start) && (credits != 3'd0) && (words_sent != 4'd8);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || pass_start) begin
+    if (!rst_n) begin
       credits <= 3'(MASK_DEPTH);
       words_sent <= '0;
+    end else if (pass_start) begin
+      credits <= 3'(MASK_DEPTH) - 3'(word_valid);
+      words_sent <= 4'(word_valid);
     end else begin
       credits <= credits - 3'(word_valid) + 3'(credit);
       words_sent <= words_sent + 4'(word_valid);
