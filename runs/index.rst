@@ -426,3 +426,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - 141 added
      - 021-whole-signoff-every-level
+   * - merge port bench, mutants and proofs
+     - sce_merge
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 022-merge-port-bench
