@@ -15,6 +15,23 @@ sce_merge,setup_slack_ns,0.045099
 sce_merge,synth_cells,50594
 sce_merge,timed_endpoints,36752
 sce_merge,wire_length_um,488911
+sce_merge_b0,bench_filter_cycles,85
+sce_merge_b0,bench_lanes,8
+sce_merge_b0,bench_project_cycles,272
+sce_merge_b0,bench_twocol_cycles,148
+sce_merge_b0,cell_area_um2,8507.6
+sce_merge_b0,core_area_um2,22499.4
+sce_merge_b0,die_area_um2,23170.3
+sce_merge_b0,eco_cells,141
+sce_merge_b0,excepted_endpoints,0
+sce_merge_b0,exceptions,1
+sce_merge_b0,hold_slack_ns,0.000159
+sce_merge_b0,period_ns,1
+sce_merge_b0,power_mw,46.6497
+sce_merge_b0,setup_slack_ns,0.023203
+sce_merge_b0,synth_cells,51550
+sce_merge_b0,timed_endpoints,36760
+sce_merge_b0,wire_length_um,491143
 sce_slice,bench_filter_cycles,85
 sce_slice,bench_lanes,8
 sce_slice,bench_project_cycles,272
