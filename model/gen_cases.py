@@ -724,6 +724,57 @@ def case_sparse(rng):
     return stream
 
 
+# ISSUE-ORDER ROWS
+# Rows 6 and 14 of a slice take lanes 0 and 1 and enter bank 6 together. Lane 2 has no row, so its
+# idx_row still shows the last row of the previous pass, in the slice's upper half.
+PAIR_WITHOUT_LANE_2 = [6, 14]
+
+# Lanes 2 and 3 alone enter bank 6 in their first round, and lanes 0 and 1 want it in the next cycle,
+# when the bank queue has room for one read. Lane 1's row 30 must wait.
+PAIR_THEN_PAIR = [0, 1, 6, 14, 15, 16, 17, 18, 22, 30]
+WAITING_ROW = 30
+
+# Lanes 0 and 1 share bank 3 in two rounds, so lane 1 lags one row behind lane 0 and catches up
+# alone. Lane 0 takes bank 3 first in the next cycle, and its row 34 ends the pass.
+LANE_1_CATCHES_UP = [3, 11, 12, 13, 14, 15, 16, 17, 19, 27, 28, 29, 30, 31, 32, 33, 34]
+
+
+def upper_half_column():
+    return [row >> 8 & 1 for row in range(ROWS)]
+
+
+def case_issue(rng):
+    stream = Stream()
+    slice_rows = cycle_model.SLICE_ROWS
+    columns = wide_columns(rng)
+    columns[0] = upper_half_column()
+    columns[3] = mask_column([slice_rows * s + row for s in range(cycle_model.SLICES)
+                              for row in PAIR_WITHOUT_LANE_2])
+    stream.batch("two rows a slice enter bank 6 together after a pass over every row", [
+        filter_imm(OP_NE, 3, 0, out=0),
+        filter_imm(OP_EQ, 0, 0, out=8, act=ACT_SET, sel=0),
+    ], 8, columns)
+
+    # Only the waiting row passes the test. Every value read in this batch or the last one is below
+    # ROWS, so a lane that computes the row from an old operand gives 0.
+    columns = wide_columns(rng)
+    columns[0] = list(range(ROWS))
+    columns[0][slice_rows + WAITING_ROW] = ROWS
+    columns[3] = mask_column([slice_rows + row for row in PAIR_THEN_PAIR])
+    stream.batch("slice 1: lanes 2 and 3, then lanes 0 and 1, want bank 6", [
+        filter_imm(OP_NE, 3, 0, out=1),
+        filter_imm(OP_GEU, 0, ROWS, out=9, act=ACT_SET, sel=1),
+    ], 9, columns)
+
+    columns = wide_columns(rng)
+    columns[3] = mask_column([4 * slice_rows - 64 + row for row in LANE_1_CATCHES_UP])
+    stream.batch("timed: lane 1 catches up with lane 0 in the last word of slice 3, into slot 2",
+                 [filter_imm(OP_NE, 3, 0, out=2)], 2, columns, timed=True)
+    entry = project_imm(OP_ADD, rng.randrange(4), rng.getrandbits(32), act=ACT_SET, sel=2)
+    stream.batch("timed: one-read projection over slot 2", [entry], 2, wide_columns(rng), timed=True)
+    return stream
+
+
 def nested_program(immediates):
     first, second, third, fourth = immediates
     return [
@@ -830,6 +881,7 @@ CASES = [
     ("sparse", 808, case_sparse),
     ("nested", 909, case_nested),
     ("overlap", 1010, case_overlap),
+    ("issue", 1111, case_issue),
 ]
 
 
