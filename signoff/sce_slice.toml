@@ -53,6 +53,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties scan_out low"
 
+# ISSUE-ORDER RUN
+# The design's bench already has twelve runs. The issue case puts two rows into bank 6 while lane 2's
+# idx_row lies in the slice's upper half, which no other case does.
+[[extra_bench]]
+top = "sce_tb"
+files = [
+  "rtl/sce_sram_256x64.sv",
+  "rtl/sce_merge.sv",
+  "rtl/sce_merge_compactor.sv",
+  "rtl/sce_merge_queue.sv",
+  "rtl/sce_merge_word_buffer.sv",
+  "rtl/sce_merge_write_arbiter.sv",
+  "rtl/sce_top.sv",
+  "rtl/sce_top_clock_enable.sv",
+  "rtl/sce_top_drain.sv",
+  "rtl/sce_top_ingest.sv",
+  "rtl/sce_top_mask.sv",
+  "rtl/sce_top_program.sv",
+  "rtl/sce_top_reset.sv",
+  "rtl/sce_top_sequencer.sv",
+  "rtl/sce_top_store.sv",
+  "tb/sce_tb.sv",
+]
+plusargs = ["+test=sparse +case=issue +seed=21"]
+
 # OUTLINE AT RTL FREEZE
 # The floorplan sized the core at the specification's 54% utilization: 2,395.5 um2 of standard cells in
 # the synthesized scan netlist and 2,809.0 um2 of banks, on a 98.28 um square core and a 100.44 um die.

@@ -46,6 +46,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties the top's own scan_out bits low"
 
+# ISSUE-ORDER RUN
+# The design's bench already has twelve runs. The issue case adds lane patterns of the compactors and
+# the slices' bank queues, with a pass time held to the cycle model.
+[[extra_bench]]
+top = "sce_tb"
+files = ["tb/sce_tb.sv"]
+plusargs = ["+test=sparse +case=issue +seed=21"]
+
 # DIE AT RTL FREEZE
 # The floorplan's die around the partitions, the selection SRAMs and the bands between them:
 # 377.568 x 245.7 um, with a 375.408 x 243.54 um core.
