@@ -31,6 +31,22 @@ function: $(foreach level,$(LEVELS),function-$(level))
 function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/$*.function
 
+# SURVIVOR PROOFS
+# Mutants that no test at the top's ports shows, each paired with the slice as built under the merge
+# unit's protocol (tests/mutants). The issue case catches slice0, so its check must find a difference.
+MUTANT_PROOFS := slice0 slice90 slice103 slice96 top3 top92
+MUTANT_PROOF_MODE ?= bmc
+MUTANT_PROOF_DEPTH ?= 24
+.PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
+	@mkdir -p $(BUILD_DIR)/proofs
+	python3 tests/mutants/prove.py $* --out $(BUILD_DIR)/proofs --mode $(MUTANT_PROOF_MODE) \
+	    --depth $(MUTANT_PROOF_DEPTH) > $(BUILD_DIR)/proofs/$*_$(MUTANT_PROOF_MODE).log 2>&1 \
+	    || (tail -3 $(BUILD_DIR)/proofs/$*_$(MUTANT_PROOF_MODE).log; exit 1)
+	@tail -1 $(BUILD_DIR)/proofs/$*_$(MUTANT_PROOF_MODE).log
+
 # EARLY CHECKS
 # Partitions on their placed layout, the top on its synthesized netlist.
 early: early-sce_slice early-sce_merge early-sce_top

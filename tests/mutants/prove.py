@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+HERE = pathlib.Path(__file__).resolve().parent
+
+# SURVIVORS
+# Each edit is made once in the mutant copy of the slice. The reason says why no input at the top's
+# ports can show the survivor.
+SURVIVORS = {
+    "slice0": {
+        "draw": "sce_slice: lane 2's second pick in bank 6 stuck at 1 in bit 5 of the row",
+        "edits": [
+            ("sce_slice_bank.sv",
+             "second_row = second_row | ({6{second_pick[lane]}} & row_high[6*lane +: 6]);",
+             "second_row = second_row | (({6{second_pick[lane]}} | ((MUTANT && lane == 2) ? 6'h20 : 6'h00)) "
+             "& row_high[6*lane +: 6]);"),
+            ("sce_slice.sv", "sce_slice_bank_mutant u_bank (",
+             "sce_slice_bank_mutant #(.MUTANT(bank == 6)) u_bank ("),
+        ],
+        "expect": "FAIL",
+        "reason": "caught by the issue case; the proof must find the same difference",
+    },
+    "slice90": {
+        "draw": "sce_slice: 'nreads != 2'd0' stuck at 1 in enter_one of bank 7",
+        "edits": [
+            ("sce_slice_bank.sv", "assign enter_one = |request && nreads != 2'd0;",
+             "assign enter_one = |request && (MUTANT || nreads != 2'd0);"),
+            ("sce_slice.sv", "sce_slice_bank_mutant u_bank (",
+             "sce_slice_bank_mutant #(.MUTANT(bank == 7)) u_bank ("),
+        ],
+        "reason": "a pass that reads no column (PRED, NPRED) reads bank 7 into operand a, which "
+                  "neither the predicate bit nor anything the merge unit takes from a filter uses",
+    },
+    "slice103": {
+        "draw": "sce_slice: 'nreads != 2'd0' stuck at 1 in enter_one of bank 2",
+        "edits": [
+            ("sce_slice_bank.sv", "assign enter_one = |request && nreads != 2'd0;",
+             "assign enter_one = |request && (MUTANT || nreads != 2'd0);"),
+            ("sce_slice.sv", "sce_slice_bank_mutant u_bank (",
+             "sce_slice_bank_mutant #(.MUTANT(bank == 2)) u_bank ("),
+        ],
+        "reason": "as slice90, in bank 2",
+    },
+    "slice96": {
+        "draw": "sce_slice: slot_b of lane 4 written in every cycle",
+        "edits": [
+            ("sce_slice_lane.sv", "if (waited_valid && waited_operand) begin",
+             "if (MUTANT || (waited_valid && waited_operand)) begin"),
+            ("sce_slice.sv", "sce_slice_lane_mutant u_lane (",
+             "sce_slice_lane_mutant #(.MUTANT(lane == 4)) u_lane ("),
+        ],
+        "reason": "operand b always waits exactly one cycle behind operand a and is read in the "
+                  "next cycle, so the extra writes only change res_data of cycles without a result",
+    },
+    "top3": {
+        "draw": "sce_top: waited_hit bit 7 (bank 7) stuck at 1 in waited_operand of slice 2, lane 6",
+        "edits": [
+            ("sce_slice.sv", "assign waited_operand[lane] = |(waited_hit[lane] & channel_operand);",
+             "assign waited_operand[lane] = |((waited_hit[lane] | (lane == 6 ? 8'h80 : 8'h00)) "
+             "& channel_operand);"),
+        ],
+        "reason": "a waited read of operand a comes only in a one-read pass, in which no channel "
+                  "carries operand b",
+    },
+    "top92": {
+        "draw": "sce_top: slice_clk_en high in reset",
+        "edits": [],
+        "enable_in_reset": True,
+        "reason": "the slice's gate is forced open in reset anyway, and the one extra gated edge "
+                  "after reset moves only the operand slot phase and data registers that are "
+                  "written before a row reads them",
+    },
+}
+
+SLICE_FILES = ["sce_slice.sv", "sce_slice_bank.sv", "sce_slice_lane.sv"]
+RENAMES = ["sce_slice", "sce_slice_bank", "sce_slice_lane", "sce_sram_256x32"]
+
+
+def mutant_copy(name, folder):
+    survivor = SURVIVORS[name]
+    texts = {}
+    for file in SLICE_FILES:
+        text = (ROOT / "rtl" / file).read_text()
+        for module in RENAMES:
+            text = re.sub(rf"\b{module}\b", module + "_mutant", text)
+        texts[file] = text
+    if any(edit[0] == "sce_slice_bank.sv" for edit in survivor["edits"]):
+        texts["sce_slice_bank.sv"] = add_parameter(texts["sce_slice_bank.sv"], "sce_slice_bank_mutant")
+    if any(edit[0] == "sce_slice_lane.sv" for edit in survivor["edits"]):
+        texts["sce_slice_lane.sv"] = add_parameter(texts["sce_slice_lane.sv"], "sce_slice_lane_mutant")
+    for file, old, new in survivor["edits"]:
+        if texts[file].count(old) != 1:
+            sys.exit(f"{name}: '{old}' is not found exactly once in {file}")
+        texts[file] = texts[file].replace(old, new)
+    paths = []
+    for file, text in texts.items():
+        path = folder / file.replace(".sv", "_mutant.sv")
+        path.write_text(text)
+        paths.append(path)
+    return paths
+
+
+def add_parameter(text, module):
+    pattern = re.compile(rf"module {module}(\s+import sce_pkg::\*;)?\s*\(")
+    match = pattern.search(text)
+    if not match:
+        sys.exit(f"no header of {module}")
+    header = f"module {module}{match.group(1) or ''}\n#(parameter bit MUTANT = 1'b0)\n("
+    return text[:match.start()] + header + text[match.end():]
+
+
+def sby_text(name, mutant_files, mode, depth, timeout):
+    survivor = SURVIVORS[name]
+    enable = survivor.get("enable_in_reset", False)
+    files = [ROOT / "rtl" / f for f in ["sce_pkg.sv"] + SLICE_FILES] + mutant_files
+    files += [HERE / "stubs.sv", HERE / "slice_pair.sv"]
+    defines = "" if enable else "-D GATE_OPEN"
+    connects = []
+    for bank in range(8):
+        good = f"u_good.g_bank[{bank}].u_bank.u_sram"
+        mutant = f"u_mutant.g_bank[{bank}].u_bank.u_sram"
+        for mine, theirs in (("good_value", "read_value"), ("good_reading", "reading"),
+                             ("good_addr", "addr")):
+            connects.append(f"connect -set {mutant}.{mine} {good}.{theirs}")
+    engine = "abc pdr" if mode == "prove" else "abc bmc3"
+    # The gated run takes two steps a cycle.
+    steps = 2 * depth if enable else depth
+    return f"""[options]
+mode {mode}
+depth {steps}
+timeout {timeout}
+{"multiclock on" if enable else ""}
+
+[engines]
+{engine}
+
+[script]
+plugin -i slang
+read_slang --top slice_pair {defines} -G MUTANT_ENABLE_IN_RESET={int(enable)} {' '.join(str(f) for f in files)}
+hierarchy -top slice_pair
+proc
+flatten
+{chr(10).join(connects)}
+setundef -undriven -anyseq
+opt_clean
+# both copies start from zeros, their operand slots included
+memory_map
+zinit -all
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("survivor", choices=sorted(SURVIVORS))
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--mode", choices=["prove", "bmc"], default="prove")
+    parser.add_argument("--depth", type=int, default=24, help="cycles")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds before sby gives up")
+    args = parser.parse_args()
+
+    folder = args.out.resolve() / f"{args.survivor}_{args.mode}"
+    folder.mkdir(parents=True, exist_ok=True)
+    files = mutant_copy(args.survivor, folder)
+    job = folder / "pair.sby"
+    job.write_text(sby_text(args.survivor, files, args.mode, args.depth, args.timeout))
+    survivor = SURVIVORS[args.survivor]
+    print(f"{args.survivor}: {survivor['draw']}")
+    print(f"  reason: {survivor['reason']}")
+    result = subprocess.run(["sby", "-f", job.name], cwd=folder)
+
+    # sby gives 0 for a proof, 2 for a counterexample and other codes for no verdict.
+    verdicts = {0: "PASS", 2: "FAIL"}
+    verdict = verdicts.get(result.returncode, "NONE")
+    expected = survivor.get("expect", "PASS")
+    words = {"PASS": f"no difference in {args.depth} cycles" if args.mode == "bmc" else "proved",
+             "FAIL": "counterexample", "NONE": f"no verdict (sby {result.returncode})"}
+    print(f"{args.survivor} {args.mode}: {words[verdict]}, expected "
+          f"{'a counterexample' if expected == 'FAIL' else 'none'}")
+    return 0 if verdict == expected else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
