@@ -726,7 +726,7 @@ def case_sparse(rng):
 
 # ISSUE-ORDER ROWS
 # Rows 6 and 14 of a slice take lanes 0 and 1 and enter bank 6 together. Lane 2 has no row, so its
-# idx_row still shows the last row of the previous pass, in the slice's upper half.
+# idx_row still shows the head that its last pop in the previous pass left, row 448.
 PAIR_WITHOUT_LANE_2 = [6, 14]
 
 # Lanes 2 and 3 alone enter bank 6 in their first round, and lanes 0 and 1 want it in the next cycle,
