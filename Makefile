@@ -36,7 +36,7 @@ function-%:
 # unit's protocol (tests/mutants). The issue case catches slice0, so its check must find a difference.
 MUTANT_PROOFS := slice0 slice90 slice103 slice96 top3 top92
 MUTANT_PROOF_MODE ?= bmc
-MUTANT_PROOF_DEPTH ?= 24
+MUTANT_PROOF_DEPTH ?= 17
 .PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 

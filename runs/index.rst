@@ -426,3 +426,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - 141 added
      - 021-whole-signoff-every-level
+   * - issue-order case, bounded checks of the survivors
+     - sce_slice, sce_top
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 023-slice-top-survivors
