@@ -26,10 +26,11 @@ designs:
 # MUTANT PROOFS
 # Surviving mutants of the merge unit that no input can show, each proved on the compactor alone against
 # the original, then a change that the proof must find (run record 022).
-MUTANT_PROOFS := queued_hold_1 queued_hold_3 queued_hold_4
+MERGE_MUTANT_PROOFS := queued_hold_1 queued_hold_3 queued_hold_4
 
-mutant-proofs:
-	for change in $(MUTANT_PROOFS); do tests/mutants/prove.sh $$change $(BUILD_DIR)/mutants/$$change 300 || exit 1; done
+.PHONY: merge-mutant-proofs
+merge-mutant-proofs:
+	for change in $(MERGE_MUTANT_PROOFS); do tests/mutants/prove.sh $$change $(BUILD_DIR)/mutants/$$change 300 || exit 1; done
 	tests/mutants/prove.sh credit_hold $(BUILD_DIR)/mutants/credit_hold 300; test $$? -eq 1
 
 # FUNCTION
@@ -39,6 +40,22 @@ function: $(foreach level,$(LEVELS),function-$(level))
 
 function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/$*.function
+
+# SURVIVOR PROOFS
+# Mutants that no test at the top's ports shows, each paired with the slice as built under the merge
+# unit's protocol (tests/mutants). The issue case catches slice0, so its check must find a difference.
+MUTANT_PROOFS := slice0 slice90 slice103 slice96 top3 top92
+MUTANT_PROOF_MODE ?= bmc
+MUTANT_PROOF_DEPTH ?= 17
+.PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+mutant-proofs: merge-mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
+	@mkdir -p $(BUILD_DIR)/proofs
+	python3 tests/mutants/prove.py $* --out $(BUILD_DIR)/proofs --mode $(MUTANT_PROOF_MODE) \
+	    --depth $(MUTANT_PROOF_DEPTH) > $(BUILD_DIR)/proofs/$*_$(MUTANT_PROOF_MODE).log 2>&1 \
+	    || (tail -3 $(BUILD_DIR)/proofs/$*_$(MUTANT_PROOF_MODE).log; exit 1)
+	@tail -1 $(BUILD_DIR)/proofs/$*_$(MUTANT_PROOF_MODE).log
 
 # EARLY CHECKS
 # Partitions on their placed layout, the top on its synthesized netlist.

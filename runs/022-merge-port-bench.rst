@@ -13,7 +13,7 @@ Runs:
   B0 copy of ``make eco-b0-rtl``, which runs every bench of the B0
   configuration.
 - ``tests/mutants/prove.sh`` for the surviving mutants, and ``make
-  mutant-proofs``.
+  merge-mutant-proofs``.
 - Four faults put into a copy of the RTL by hand, outside the repository, to
   see the bench fail.
 
@@ -147,7 +147,7 @@ from a start of zeros as the command's own proofs do, with every input free
 except that a grant needs a request, which both arbiters keep. Signal
 correspondence reduces the miter to a constant in about a minute each. The
 command's own proof works on the whole merge unit and gives up after about a
-minute, so they stay survivors in its count. ``make mutant-proofs`` runs the
+minute, so they stay survivors in its count. ``make merge-mutant-proofs`` runs the
 three proofs and then a change that must not prove (credit kept through a
 reset), which the script reports as differing in frame 2.
 

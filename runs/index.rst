@@ -437,3 +437,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 022-merge-port-bench
+   * - issue-order case, bounded checks of the survivors
+     - sce_slice, sce_top
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 023-slice-top-survivors
