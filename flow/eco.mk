@@ -6,8 +6,13 @@ ECO_B0_PATCHES := eco/b0/rtl.patch eco/b0/tb.patch
 
 # PATCHED COPY
 # The design files of the sign-off command name the copy's sources in place of rtl/ and tb/.
-$(ECO_B0_DIR)/copy.done: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_B0_PATCHES) eco/b0/skew_case.py \
-    eco/b0/designs.py $(wildcard model/*.py) designs/sce_merge.json designs/sce_top.json
+# Each B0 stage below is redone when the content of its inputs changes, as in A0, and never on a new date
+# alone: a new bench file then rewrites the copy but synthesizes nothing.
+$(ECO_B0_DIR)/stamps/copy.sha: FORCE
+	@flow/stamp.sh $@ "" $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_B0_PATCHES) eco/b0/skew_case.py \
+	    eco/b0/designs.py $(wildcard model/*.py) designs/sce_merge.json designs/sce_top.json
+
+$(ECO_B0_DIR)/copy.done: $(ECO_B0_DIR)/stamps/copy.sha
 	rm -rf $(ECO_B0_DIR)/rtl $(ECO_B0_DIR)/tb $(ECO_B0_DIR)/tests $(ECO_B0_DIR)/designs $@
 	mkdir -p $(ECO_B0_DIR)
 	cp -r rtl tb $(ECO_B0_DIR)/
@@ -45,7 +50,11 @@ eco-b0-skew-selftest: $(ECO_B0_DIR)/copy.done
 sce_merge_b0_DIR := $(BUILD_DIR)/sce_merge_b0
 sce_merge_b0_RTL := $(patsubst rtl/%,$(ECO_B0_DIR)/rtl/%,$(sce_merge_RTL))
 
-$(sce_merge_b0_DIR)/synth/sce_merge.v: $(ECO_B0_DIR)/copy.done constraints/sce_merge.sdc $(SYNTH_SCRIPT)
+$(sce_merge_b0_DIR)/stamps/synth.sha: $(ECO_B0_DIR)/copy.done FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(sce_merge_KEEP)" $(sce_merge_b0_RTL) constraints/sce_merge.sdc \
+	    $(SYNTH_SCRIPT) $(SYNTH_LIBERTY)
+
+$(sce_merge_b0_DIR)/synth/sce_merge.v: $(sce_merge_b0_DIR)/stamps/synth.sha
 	@mkdir -p $(@D)
 	SYNTH_TOP=sce_merge SYNTH_OUT=$(@D) SYNTH_RTL="$(sce_merge_b0_RTL)" SYNTH_SDC=constraints/sce_merge.sdc \
 	SYNTH_KEEP_MODULES="$(sce_merge_KEEP)" SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
@@ -55,7 +64,11 @@ $(sce_merge_b0_DIR)/synth/sce_merge.v: $(ECO_B0_DIR)/copy.done constraints/sce_m
 # The write-slot arbiter alone, under the budget that the A0 layout leaves it, is what goes into the layout.
 sce_merge_b0_ARBITER := $(sce_merge_b0_DIR)/arbiter/sce_merge_write_arbiter.v
 
-$(sce_merge_b0_ARBITER): $(ECO_B0_DIR)/copy.done eco/b0/write_arbiter.sdc $(SYNTH_SCRIPT)
+$(sce_merge_b0_DIR)/stamps/arbiter.sha: $(ECO_B0_DIR)/copy.done FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(SYNTH_EFFORT)" $(ECO_B0_DIR)/rtl/sce_pkg.sv $(ECO_B0_DIR)/rtl/sce_merge_write_arbiter.sv \
+	    eco/b0/write_arbiter.sdc $(SYNTH_SCRIPT) $(SYNTH_LIBERTY)
+
+$(sce_merge_b0_ARBITER): $(sce_merge_b0_DIR)/stamps/arbiter.sha
 	@mkdir -p $(@D)
 	SYNTH_TOP=sce_merge_write_arbiter SYNTH_OUT=$(@D) SYNTH_SDC=eco/b0/write_arbiter.sdc \
 	SYNTH_RTL="$(ECO_B0_DIR)/rtl/sce_pkg.sv $(ECO_B0_DIR)/rtl/sce_merge_write_arbiter.sv" SYNTH_KEEP_MODULES= \
@@ -82,12 +95,15 @@ ECO_CELL_LIMIT := 250
 # Setup slack in ps that the last threshold swaps aim at, on the extracted wires of the routed ECO.
 ECO_SETUP_MARGIN := 10
 
-$(sce_merge_b0_RESULTS)/6_1_fill.odb: $(ECO_B0_A0_RESULTS)/6_final.odb $(ECO_B0_A0_RESULTS)/6_1_fill.sdc \
-    $(ECO_B0_A0_RESULTS)/1_2_yosys.v $(ECO_B0_A0_CHAINS) $(sce_merge_b0_ARBITER) \
-    flow/eco/merge_b0.tcl flow/fastroute.tcl flow/sce_merge/config.mk
+$(sce_merge_b0_DIR)/stamps/eco.sha: $(ECO_B0_A0_RESULTS)/6_final.odb $(sce_merge_b0_ARBITER) FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(ECO_CELL_LIMIT) $(ECO_SETUP_MARGIN)" $(ECO_B0_A0_RESULTS)/6_final.odb \
+	    $(ECO_B0_A0_RESULTS)/6_1_fill.sdc $(ECO_B0_A0_RESULTS)/1_2_yosys.v $(ECO_B0_A0_CHAINS) $(sce_merge_b0_ARBITER) \
+	    flow/eco/merge_b0.tcl flow/fastroute.tcl flow/sce_merge/config.mk
+
+$(sce_merge_b0_RESULTS)/6_1_fill.odb: $(sce_merge_b0_DIR)/stamps/eco.sha
 	@mkdir -p $(@D) $(sce_merge_b0_REPORTS)
 	cp $(ECO_B0_A0_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
-	ODB=$< SDC=$(ECO_B0_A0_RESULTS)/6_1_fill.sdc LIBERTY="$(SYNTH_LIBERTY)" FAST_LIBERTY="$(VIEW_LIBERTY_fast)" \
+	ODB=$(ECO_B0_A0_RESULTS)/6_final.odb SDC=$(ECO_B0_A0_RESULTS)/6_1_fill.sdc LIBERTY="$(SYNTH_LIBERTY)" FAST_LIBERTY="$(VIEW_LIBERTY_fast)" \
 	RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	A0_NETLIST=$(ECO_B0_A0_RESULTS)/1_2_yosys.v ARBITER_NETLIST=$(sce_merge_b0_ARBITER) \
