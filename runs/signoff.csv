@@ -66,3 +66,21 @@ sce_top,setup_slack_ns,0.080052
 sce_top,synth_cells,10819
 sce_top,timed_endpoints,19390
 sce_top,wire_length_um,563011
+sce_top_b0,bench_filter_cycles,85
+sce_top_b0,bench_lanes,8
+sce_top_b0,bench_project_cycles,272
+sce_top_b0,bench_twocol_cycles,148
+sce_top_b0,cell_area_um2,3535.37
+sce_top_b0,core_area_um2,91426.9
+sce_top_b0,die_area_um2,92768.5
+sce_top_b0,excepted_endpoints,0
+sce_top_b0,exceptions,1
+sce_top_b0,filter_pass_latency_cycles,21
+sce_top_b0,hold_slack_ns,0.010793
+sce_top_b0,period_ns,1
+sce_top_b0,power_mw,207.759
+sce_top_b0,project_pass_latency_cycles,16
+sce_top_b0,setup_slack_ns,0.079968
+sce_top_b0,synth_cells,10819
+sce_top_b0,timed_endpoints,19390
+sce_top_b0,wire_length_um,563011
