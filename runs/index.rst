@@ -448,3 +448,47 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 023-slice-top-survivors
+   * - slice, whole sign-off on a rebuilt layout of 6e96b52
+     - sce_slice
+     - GDS, SIGNOFF PASS
+     - +81.8
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - -
+     - 13,179
+     - 024-b0-whole-signoff
+   * - B0 merge unit, first whole sign-off
+     - sce_merge_b0
+     - GDS, sign-off failed (rtl reader timed out at 15 minutes)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 024-b0-whole-signoff
+   * - B0 merge unit, whole sign-off at 4ee1a65
+     - sce_merge_b0
+     - GDS, SIGNOFF PASS
+     - +23.2
+     - 0
+     - +0.16
+     - -
+     - 0
+     - -
+     - 51,550
+     - 024-b0-whole-signoff
+   * - B0 top, whole sign-off at 4ee1a65
+     - sce_top_b0
+     - GDS, SIGNOFF PASS (levels on both partitions)
+     - +80.0
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - -
+     - 10,819
+     - 024-b0-whole-signoff
