@@ -430,3 +430,12 @@ A failed step does not stop the others, and the last line names every step
 that failed. It runs outside CI. The merge unit's run gets three cores,
 because its RTL equivalence check alone takes about 42 GB and was killed when
 more checks ran beside it.
+
+``make signoff-b0`` then makes whole runs of the B0 merge unit and the B0 top.
+The B0 top is the A0 top's netlist and layout around the B0 merge unit's views
+and GDS, which is sound only while the ECO keeps the merge unit's outline and
+pins, and the make rule compares both LEFs to check that. The top's levels
+check reads the slice's run and the B0 merge unit's, so ``make
+signoff-sce_slice`` goes first. Both B0 configurations set a higher patience
+than the default, since the merge unit's RTL reader needs about 18 minutes on
+its own.

@@ -37,6 +37,22 @@ estimated activity, so those are estimates.
 | sce_merge | `make signoff`, clean checkout of 95234c6 | SIGNOFF PASS, 28 passed | 2 h 48 min |
 | sce_top | `make signoff`, clean checkout of 95234c6 | SIGNOFF PASS, 29 passed (levels included) | 55 min |
 
+**B0 is signed off.** The B0 merge unit (the ECO on the routed A0 merge unit)
+and the B0 top (the A0 top around it) gave SIGNOFF PASS in whole runs at commit
+4ee1a65, on a layout rebuilt by `make layout` whose slice run repeated the
+figures of run record 021 (run record 024).
+
+| level | whole sign-off run | result | time |
+|---|---|---|---|
+| sce_merge_b0 | `make signoff-sce_merge_b0` at 4ee1a65 | SIGNOFF PASS, 29 passed (frozen and the ECO's cell goal included) | 1 h 26 min |
+| sce_top_b0 | `signoff run signoff/sce_top_b0.toml --record` at 4ee1a65 | SIGNOFF PASS, 29 passed (levels included) | 24 min |
+
+After those runs, the merge unit's own bench joined the A0 and B0 merge
+configurations and the issue-order run the slice's and the top's, as extra
+benches (run records 022 and 023). The command's design, bench, coverage and
+mutant checks passed with them at each A0 level, and design and coverage at
+the B0 merge unit. No whole run has been made with them.
+
 The merge unit's rtl check needs about 42 GB. On this 47 GB machine its run
 was given three cores (`make signoff` does that) and the machine a 24 GB swap
 file. Without them the check was killed for memory inside a whole run.
@@ -47,8 +63,8 @@ file. Without them the check was killed for memory inside a whole run.
 | projection pass, fully active | 256 + 24 = 280 cycles | 272 | bench `workload`, commit 898f158 |
 | two-column pass, fully active | 128 + 24 = 152 cycles | 148 | bench `twocol`, commit 898f158 |
 | lanes per slice | 6 to 8 | 8 | cycle model, run record 001 |
-| setup, sign-off | met | slice +81.8 ps, merge +45.1 ps, top +80.1 ps | run record 021 |
-| hold, sign-off | met | slice +3.8 ps, merge +0.3 ps, top +10.8 ps | run record 021 |
+| setup, sign-off | met | slice +81.8 ps, merge +45.1 ps, top +80.1 ps (B0: merge +23.2 ps, top +80.0 ps) | run records 021, 024 |
+| hold, sign-off | met | slice +3.8 ps, merge +0.3 ps, top +10.8 ps (B0: merge +0.16 ps, top +10.8 ps) | run records 021, 024 |
 | flat timing, all registers | met at SS and FF, func and shift | setup +37.4 ps (SS func), hold +5.3 ps (FF) | `make flat-timing`, run record 021 |
 | clock skew over the chip's 26,469 registers | none set | 32.7 ps at SS, 28.2 ps at FF (late) | `make clock-report`, run record 021 |
 | slice cells (synthesis) | ceiling 40,000 (the command passes 1.5 times) | 13,179 | run record 002 |
@@ -57,7 +73,7 @@ file. Without them the check was killed for memory inside a whole run.
 | outline at freeze | goals | slice 100.44 x 100.44 um, merge 120.528 x 192.24 um, top 377.568 x 245.70 um | implementation plan, RTL freeze |
 | SLVT share, routed | at most 35% | slice 0.9%, merge 6.6%, top's own cells 4.9% | `make routed-check-floorplan`, run record 021 |
 | static IR, estimate | top 2.5%, partition 0.5% | top 0.93%, slice 0.46%, merge 0.45% (floorplan) | run records 005, 012 |
-| mutants caught | 26 of 30 all, 14 of 20 control | slice 29/17, merge 27/17, top 26/19 | run record 017 |
+| mutants caught | 26 of 30 all, 14 of 20 control | slice 30/17, merge 27/18, top 28/19, with the extra benches (the design's own runs alone: slice 29/17, merge 27/18, top 26/19) | run records 022, 023 |
 | coverage, lines / branches | 90% / 90% | slice 99.2/97.3%, merge 100/100%, top 99.6/99.3% | run record 017 |
 | B0 ECO cells added or moved | at most 250 | 141 added, 0 moved | `make eco-b0-merge`, run record 021 |
 
@@ -68,23 +84,18 @@ the floorplan checks, and the routed equivalence of both partitions to their
 RTL. Each has a self-test that was seen to fail on a broken input in that run.
 `make signoff` took 4 h 17 min end to end.
 
-The B0 ECO closes on the routed A0 merge unit: 141 cells added and none moved,
-no routing violation, and the command's frozen, equiv and goals checks pass
-(`make eco-b0-merge`). All four chains shift through the B0 netlist, and all 43
-control outputs are known after reset. On the B0 merge unit the command's
-slack, electrical, corners, parasitics, routing, DRC and LVS checks pass
-(setup +23.2 ps, hold +0.16 ps). On the B0 top (`make eco-b0-top-check`) the
-slack, electrical and corners checks pass (setup +80.0 ps, hold +10.8 ps), and
-its levels check waits for a whole run of the B0 merge unit (run record 021).
+The B0 ECO closes on the routed A0 merge unit with 141 cells added and none
+moved, and no routing violation. Its whole run includes the command's frozen
+check against the A0 layout and the goal of at most 250 cells added or moved.
+All four chains shift through the B0 netlist, and all 43 control outputs are
+known after reset (`make signoff-b0` runs both whole runs and these checks).
 
 Open:
 
-- B0 has had no whole sign-off run (`signoff/sce_merge_b0.toml`,
-  `signoff/sce_top_b0.toml`). Not run on it: the bench, mutants, gatesim and
-  rtl checks, the constraint audit, and the top's DRC and LVS. The A0 issue
-  logic was timed against a fixed-priority arbiter of one or two levels, so B0's
-  setup margin is the smaller. A path budget around the arbiter in A0 would
-  leave more room, but it has not been tried.
+- B0's setup margin at the merge unit (+23.2 ps) is half of A0's, because the
+  A0 issue logic was timed against a fixed-priority arbiter of one or two
+  levels. A path budget around the arbiter in A0 would leave more room, but it
+  has not been tried. B0's flat timing and clock report have not been run.
 - Hold is thin where a partition's scan_in port feeds the first flop of a chain:
   +0.33 ps at the merge unit (+0.16 ps in B0) and +3.8 ps at the slice, against
   the partitions' own port budgets. The flow's report reads +2.5 ps on the
@@ -96,11 +107,29 @@ Open:
   BUFx24), and two ports still read over 0.32 ns into the unit's own 10 fF
   load, which no limit covers. At the top every pin is within its limit. A
   buffer near each port would be the better cure, but it moves the floorplan.
-- Five mutants survive at the merge unit (15, 94 and 102 on the reset value of
-  the compactor's queue copy, 16 and 19 on a rival term). The first three need
-  a bench at the merge unit's own ports that starts a pass right after reset,
-  which has not been written. For the other two, we believe no input shows
-  them, but there is no proof (run record 017).
+- Five mutants survive at the merge unit. Three of them (15, 94 and 102) keep
+  one bank's copy of the slice queue through a reset. A proof on the compactor
+  shows that they change no output (`make merge-mutant-proofs`), but the
+  command's own proof does not finish on the whole unit. The other two (16 and
+  19) take lane 3's head as valid in a rival term. No input within the slices'
+  contract shows them, and their proof did not finish. The bench at the merge
+  unit's own ports (`tb/sce_merge_tb.sv`), which starts passes in the first
+  cycle out of reset and reads the partial outputs back after each reset,
+  catches none of the five (run record 022).
+- Three mutants survive at the slice (90 and 103, an extra bank read in passes
+  that read no column, and 96, lane 4's operand-b register written in every
+  cycle) and three at the top (3, the same crossbar case in slice 2, 31, a
+  constant of the merge unit's write_valid memory, and 92, slice_clk_en high
+  in reset). Apart from 31, none of them changes what the merge unit reads
+  from a slice, and none can be shown at the top's ports. Bounded checks of each against the
+  unchanged slice (`make mutant-proofs`) found no difference within 15 to 20
+  cycles and stopped without a verdict, so none is proved (run record 023).
+- The issue-order run that catches slice 0 and top 20 and 25, and the merge
+  unit's own bench, are extra benches, which the command does not count at a
+  release. The issue-order run is not in the B0 top's configuration, and B0's
+  whole runs came before both were added. The B0 merge unit also leaves
+  mutant 21 (an age term) that the A0 bench's timed batches catch, which has
+  not been looked into (run record 024).
 - The merge unit's assertions arm on any reset pulse, as the slice's did before
   a9dd492. This has not been seen to fail, and it was left because any edit of
   the merge RTL moves its netlist.
@@ -109,7 +138,9 @@ Open:
   up to 1.5 times the ceiling, so it does not show this, and it is listed here,
   not in `signoff/pending`.
 - The merge unit's whole run needs about 42 GB for its rtl check and took
-  2 h 48 min on three cores. On a machine with less memory it will be killed.
+  2 h 48 min on three cores (1 h 26 min for B0). On a machine with less memory
+  it will be killed, and with the memory shared the B0 run's RTL reader timed
+  out at 15 minutes (run record 024).
 
 ## Building
 
@@ -135,6 +166,8 @@ Make `build` a link to a scratch folder first, e.g.
 | `make sce_slice-equivalence-routed`, `sce_merge-equivalence-routed` | a partition's routed netlist proved equal to its RTL |
 | `make route-figures` | the routed pictures in `doc/figures/` |
 | `make eco-b0-bench`, `make eco-b0-merge` | the B0 bench on the patched RTL, and the B0 ECO on the routed merge unit with the command's frozen, equiv and goals checks |
+| `make signoff-b0` | the B0 merge unit's and the B0 top's whole sign-off runs, after `make signoff-sce_slice`, then B0's scan shift and reset checks (outside CI: about 2 hours) |
+| `make mutant-proofs`, `make merge-mutant-proofs` | the project's proofs and bounded checks of surviving mutants |
 | `make eco-b0-top`, `make eco-b0-top-check` | the B0 top (the B0 merge unit's views and GDS in the A0 top) and the command's slack, electrical, corners and levels checks on it |
 | `make early` | the sign-off command's early checks on every level |
 | `make early-ir` | static IR drop on the first floorplans |
