@@ -57,6 +57,13 @@ top = "sce_tb"
 files = ["$build/eco/b0/tb/sce_tb.sv"]
 plusargs = ["+test=skew +cases=$build/eco/b0/tests/cases +revision=B0"]
 
+# ISSUE-ORDER RUN
+# As in A0, with the issue case's B0 pass time.
+[[extra_bench]]
+top = "sce_tb"
+files = ["$build/eco/b0/tb/sce_tb.sv"]
+plusargs = ["+test=sparse +case=issue +seed=21 +revision=B0"]
+
 # DIE AT RTL FREEZE
 # As in A0.
 [[goal]]
