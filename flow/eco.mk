@@ -241,3 +241,10 @@ eco-b0-top: $(ECO_B0_TOP_FILES)
 eco-b0-top-check: $(ECO_B0_TOP_FILES) $(ECO_B0_DIR)/copy.done
 	signoff run signoff/sce_top_b0.toml --only slack,electrical,corners,levels -j $(SIGNOFF_CORES) -D build=$(BUILD_DIR) \
 	    --out $(BUILD_DIR)/signoff/sce_top_b0.timing
+
+# B0 FLAT TIMING
+# The A0 flat timing and clock report with the B0 merge unit's routed netlist and parasitics.
+.PHONY: flat-timing-b0
+flat-timing-b0: $(sce_merge_b0_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory flat-timing clock-report FLAT_DIR=$(BUILD_DIR)/flat/b0 \
+	    FLAT_NETLIST_sce_merge=$(sce_merge_b0_RESULTS)/6_final.v FLAT_SPEF_sce_merge=$(sce_merge_b0_RESULTS)/6_final.spef

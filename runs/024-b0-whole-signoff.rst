@@ -91,12 +91,43 @@ The B0 merge unit's survivors are A0's five and mutant 21, the age term of
 bench times its passes against the B0 cycle model, and we have not looked at
 why it misses 21 there. The B0 top's survivors are A0's (3, 20, 25, 31 and 92).
 
+Flat timing
+-----------
+
+``make flat-timing-b0`` runs the A0 flat timing and clock report with the B0
+merge unit's routed netlist and parasitics. Every session passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - SS func
+     - +9.7
+     - +14.9
+   * - SS shift
+     - +5,499.4
+     - +14.9
+   * - FF func
+     - +259.4
+     - +5.3
+   * - FF shift
+     - +5,711.0
+     - +5.3
+
+The clock reaches the 26,471 registers (A0's and the arbiter's two pointer
+flops) with 32.7 ps of skew at SS and 28.2 ps at FF, as in A0. Setup in the SS
+func session is 27.7 ps below A0's flat figure, and 13.5 ps below the B0 merge
+unit's own run. Its worst path stays inside the merge unit, from a compactor's
+lane head through the B0 arbiter's grant to another compactor's lane head.
+
 Not run
 -------
 
 - Both whole runs were made before the merge unit's own bench (run record 022)
   and the issue-order run (run record 023) joined the configurations. The
   merge unit's bench was added to the B0 merge configuration as well, and its
-  runs pass there (run record 022). The issue-order run is not in the B0 top's
-  configuration.
-- The B0 top's flat timing and clock report.
+  runs pass there (run record 022). The issue-order run joined the B0 top's
+  configuration at commit 9e3c037, and passes there with the B0 pass times
+  (``--only design,coverage``).

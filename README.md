@@ -95,7 +95,9 @@ Open:
 - B0's setup margin at the merge unit (+23.2 ps) is half of A0's, because the
   A0 issue logic was timed against a fixed-priority arbiter of one or two
   levels. A path budget around the arbiter in A0 would leave more room, but it
-  has not been tried. B0's flat timing and clock report have not been run.
+  has not been tried. Flat timing with the B0 merge unit
+  (`make flat-timing-b0`) passes in every session, but its SS func setup is
+  +9.7 ps, against +37.4 ps in A0 (run record 024).
 - Hold is thin where a partition's scan_in port feeds the first flop of a chain:
   +0.33 ps at the merge unit (+0.16 ps in B0) and +3.8 ps at the slice, against
   the partitions' own port budgets. The flow's report reads +2.5 ps on the
@@ -126,8 +128,8 @@ Open:
   cycles and stopped without a verdict, so none is proved (run record 023).
 - The issue-order run that catches slice 0 and top 20 and 25, and the merge
   unit's own bench, are extra benches, which the command does not count at a
-  release. The issue-order run is not in the B0 top's configuration, and B0's
-  whole runs came before both were added. The B0 merge unit also leaves
+  release. B0's whole runs came before both were added, and the issue-order
+  run has since joined the B0 top's configuration. The B0 merge unit also leaves
   mutant 21 (an age term) that the A0 bench's timed batches catch, which has
   not been looked into (run record 024).
 - The merge unit's assertions arm on any reset pulse, as the slice's did before
