@@ -133,11 +133,11 @@ $(SIGNOFF_B0_RUNS): signoff-%:
 	    --out $(BUILD_DIR)/signoff/$*.full
 
 signoff-b0:
-	@failed=; for step in $(SIGNOFF_B0_RUNS) eco-b0-scan-shift eco-b0-reset-check; do \
+	@failed=; for step in $(SIGNOFF_B0_RUNS) eco-b0-scan-shift eco-b0-reset-check flat-timing-b0; do \
 	    echo "make signoff-b0: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff-b0: FAILED$$failed"; exit 1; fi; \
-	echo "make signoff-b0: SIGNOFF PASS on the B0 merge unit and top, and its scan and reset checks passed"
+	echo "make signoff-b0: SIGNOFF PASS on the B0 merge unit and top, and its scan, reset and flat timing checks passed"
 
 # ROUTED PICTURES
 # From each level's sign-off DEF; at the top the partitions are their abstracts. Microns a pixel:

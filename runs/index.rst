@@ -492,3 +492,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - 10,819
      - 024-b0-whole-signoff
+   * - B0 flat timing (make flat-timing-b0)
+     - all
+     - GDS, every session passed
+     - +9.7
+     - 0
+     - +5.3 (FF)
+     - -
+     - -
+     - -
+     - -
+     - 024-b0-whole-signoff

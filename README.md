@@ -88,7 +88,8 @@ The B0 ECO closes on the routed A0 merge unit with 141 cells added and none
 moved, and no routing violation. Its whole run includes the command's frozen
 check against the A0 layout and the goal of at most 250 cells added or moved.
 All four chains shift through the B0 netlist, and all 43 control outputs are
-known after reset (`make signoff-b0` runs both whole runs and these checks).
+known after reset (`make signoff-b0` runs both whole runs, these checks and flat
+timing).
 
 Open:
 
@@ -168,7 +169,7 @@ Make `build` a link to a scratch folder first, e.g.
 | `make sce_slice-equivalence-routed`, `sce_merge-equivalence-routed` | a partition's routed netlist proved equal to its RTL |
 | `make route-figures` | the routed pictures in `doc/figures/` |
 | `make eco-b0-bench`, `make eco-b0-merge` | the B0 bench on the patched RTL, and the B0 ECO on the routed merge unit with the command's frozen, equiv and goals checks |
-| `make signoff-b0` | the B0 merge unit's and the B0 top's whole sign-off runs, after `make signoff-sce_slice`, then B0's scan shift and reset checks (outside CI: about 2 hours) |
+| `make signoff-b0` | the B0 merge unit's and the B0 top's whole sign-off runs, after `make signoff-sce_slice`, then B0's scan shift, reset and flat timing checks (outside CI: about 2 hours) |
 | `make mutant-proofs`, `make merge-mutant-proofs` | the project's proofs and bounded checks of surviving mutants |
 | `make eco-b0-top`, `make eco-b0-top-check` | the B0 top (the B0 merge unit's views and GDS in the A0 top) and the command's slack, electrical, corners and levels checks on it |
 | `make early` | the sign-off command's early checks on every level |
