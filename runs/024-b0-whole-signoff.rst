@@ -91,8 +91,8 @@ The B0 merge unit's survivors are A0's five and mutant 21, the age term of
 bench times its passes against the B0 cycle model, and we have not looked at
 why it misses 21 there. The B0 top's survivors are A0's (3, 20, 25, 31 and 92).
 With the issue-order run added, ``signoff run signoff/sce_top_b0.toml --only
-design,coverage,mutants`` at commit 4b26dd1 left 3, 31 and 92, as in A0 (28 of
-30 all, 19 of 20 control).
+design,coverage,mutants`` with the configuration of commit 9e3c037 left 3, 31
+and 92, as in A0 (28 of 30 all, 19 of 20 control).
 
 Flat timing
 -----------
