@@ -25,13 +25,19 @@ designs:
 
 # MUTANT PROOFS
 # Surviving mutants of the merge unit that no input can show, each proved on the compactor alone against
-# the original, then a change that the proof must find (run record 022).
-MERGE_MUTANT_PROOFS := queued_hold_1 queued_hold_3 queued_hold_4
+# the original, then a change that the proof must find (run record 022). write_reset bounds top mutant 31
+# to a bank write in the cycle after a reset edge. The compactor's row order covers mutants 16 and 19
+# (run record 026), and must fail on merge mutant 106's change.
+MERGE_MUTANT_PROOFS := queued_hold_1 queued_hold_3 queued_hold_4 write_reset
+ORDER_SECONDS ?= 1800
 
 .PHONY: merge-mutant-proofs
 merge-mutant-proofs:
 	for change in $(MERGE_MUTANT_PROOFS); do tests/mutants/prove.sh $$change $(BUILD_DIR)/mutants/$$change 300 || exit 1; done
 	tests/mutants/prove.sh credit_hold $(BUILD_DIR)/mutants/credit_hold 300; test $$? -eq 1
+	tests/mutants/prove.sh write_reset_hit $(BUILD_DIR)/mutants/write_reset_hit 300; test $$? -eq 1
+	tests/mutants/order.py --out $(BUILD_DIR)/mutants/order --seconds $(ORDER_SECONDS)
+	tests/mutants/order.py order_3_4 --out $(BUILD_DIR)/mutants/order_3_4 --seconds $(ORDER_SECONDS); test $$? -eq 1
 
 # FUNCTION
 # The bench, coverage and mutants at every level; a partition is tested where it stands in the top.

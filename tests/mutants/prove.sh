@@ -12,10 +12,19 @@ mkdir -p "$folder"
 # rival_M_L: lane M's head_valid is taken as 1 in the rival term of lane L.
 # credit_hold: the credit pulse keeps its value through a reset, which shows
 # at the credit output and must fail the proof.
-# The queue copy is proved with every compactor input free but the grant, and
-# the rival terms only with the slices and the top that the interface note
-# describes, since a result pulse for a row never sent ends a pass early.
+# write_reset: each write enable of the partial-output banks takes a free value
+# at every edge that samples rst_n low (top mutant 31 sets bank 6's).
+# write_reset_hit: the same, with bank 5 also written on filter results as in
+# top mutant 0, which must fail.
+# The queue copy is proved with every compactor input free but the grant. The
+# rival terms hold only with the slices and the top that the interface note
+# describes, since a result pulse for a row never sent ends a pass early, and
+# order.py proves them by the compactor's row order instead of a miter.
+module=sce_merge_compactor
 top=sce_merge_compactor_pair
+lines=2
+free_reset="s/^        write_valid\[b\] <= 1'b0;/        write_valid[b] <= reset_choice[b];/"
+free_declare="s/^  logic             write_valid \[BANKS\];/&\n  logic [BANKS-1:0] reset_choice;/"
 case $change in
   queued_hold_*)
     bank=$(echo "$change" | cut -d_ -f3)
@@ -25,29 +34,45 @@ case $change in
     edit="s/^      credit <= 1'b0;/      credit <= credit;/"
     ;;
   rival_*)
-    older=$(echo "$change" | cut -d_ -f2)
-    lane=$(echo "$change" | cut -d_ -f3)
-    edit="s/assign rivals\[m\] = head_valid\[m\] \&\& /assign rivals[m] = (head_valid[m] || (m == $older \&\& l == $lane)) \&\& /"
-    top=sce_merge_compactor_contract
+    "$root/tests/mutants/order.py" --out "$folder" --seconds "$seconds" || exit $?
+    echo "$change: proved equivalent"
+    exit 0
+    ;;
+  write_reset)
+    module=sce_merge
+    top=sce_merge_pair
+    lines=3
+    edit="$free_reset;$free_declare"
+    ;;
+  write_reset_hit)
+    module=sce_merge
+    top=sce_merge_pair
+    lines=4
+    edit="$free_reset;$free_declare;s/= slice_pass_proj \&\& res_valid_q/= (slice_pass_proj ^ (b == 5)) \&\& res_valid_q/"
     ;;
   *)
     echo "prove: unknown change $change" >&2
     exit 2
     ;;
 esac
-sed -e "$edit" -e 's/^module sce_merge_compactor$/module sce_merge_compactor_changed/' \
-  "$root/rtl/sce_merge_compactor.sv" > "$folder/changed.sv"
-if cmp -s "$root/rtl/sce_merge_compactor.sv" "$folder/changed.sv" || [ "$(diff "$root/rtl/sce_merge_compactor.sv" "$folder/changed.sv" | grep -c '^>')" != 2 ]; then
-  echo "prove: $change did not apply as one line and the module name" >&2
+sed -e "$edit" -e "s/^module $module\$/module ${module}_changed/" "$root/rtl/$module.sv" > "$folder/changed.sv"
+if [ "$(diff "$root/rtl/$module.sv" "$folder/changed.sv" | grep -c '^>' || true)" != "$lines" ]; then
+  echo "prove: $change did not apply as $lines changed lines" >&2
   exit 2
 fi
 
 # MITER
 # Every flop starts at zero, as for the sign-off command's own proofs, and the
 # output is 1 in any cycle in which the two copies differ at any output.
+# The merge pair cuts out the bank SRAMs and compares their pins instead.
+sources="$root/rtl/sce_pkg.sv $root/rtl/sce_merge_queue.sv $root/rtl/sce_merge_compactor.sv"
+harness=$root/tests/mutants/compactor_pair.sv
+if [ "$module" = sce_merge ]; then
+  sources="$sources $root/rtl/sce_merge.sv $root/rtl/sce_merge_word_buffer.sv $root/rtl/sce_merge_write_arbiter.sv"
+  harness=$root/tests/mutants/merge_pair.sv
+fi
 yosys -q -w "Treating undriven bit" -l "$folder/yosys.log" -p "
-  read_slang --ignore-assertions $root/rtl/sce_pkg.sv $root/rtl/sce_merge_queue.sv $root/rtl/sce_merge_compactor.sv \
-    $folder/changed.sv $root/tests/mutants/compactor_pair.sv $root/tests/mutants/compactor_contract.sv --top $top
+  read_slang --ignore-assertions $sources $folder/changed.sv $harness --top $top
   proc
   flatten
   delete -port o:* w:differ %d
@@ -75,7 +100,11 @@ else
   yosys-abc -c "read_aiger $folder/reduced.aig; pdr -T $seconds; write_cex $folder/trace.cex" > "$folder/proof.log" 2>&1 || true
 fi
 if grep -q "Property proved\|^UNSATISFIABLE" "$folder/proof.log"; then
-  echo "$change: proved equivalent"
+  if [ "$module" = sce_merge ]; then
+    echo "$change: proved equal at every output but pout_data, and at the bank pins but in the cycle after a reset edge"
+  else
+    echo "$change: proved equivalent"
+  fi
 elif grep -q "asserted in frame\|^SATISFIABLE" "$folder/proof.log"; then
   echo "$change: differs ($(grep -m1 'asserted in frame\|^SATISFIABLE' "$folder/proof.log"))"
   exit 1
