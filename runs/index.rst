@@ -448,3 +448,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 023-slice-top-survivors
+   * - row-order invariants and merge pair proofs
+     - sce_merge, sce_top
+     - formal
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 026-merge-survivors
