@@ -14,7 +14,9 @@ Runs:
   copy of the RTL with merge mutant 106's change in every slice, built with
   Verilator by hand and without assertions, as the mutant runs are.
 
-Each proof ran on one core with a limit of 30 minutes.
+Each proof ran on one core with a limit of 30 minutes. ``make
+merge-mutant-proofs`` then ran the whole set on 2c149d1 and passed in 25
+minutes.
 
 Top 31
 ------
