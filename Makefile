@@ -43,10 +43,11 @@ function-%:
 
 # SURVIVOR PROOFS
 # Mutants that no test at the top's ports shows, each paired with the slice as built under the merge
-# unit's protocol (tests/mutants). The issue case catches slice0, so its check must find a difference.
-MUTANT_PROOFS := slice0 slice90 slice103 slice96 top3 top92
-MUTANT_PROOF_MODE ?= bmc
-MUTANT_PROOF_DEPTH ?= 17
+# unit's protocol (tests/mutants) and proved by induction over twelve cycles. The issue case catches
+# slice0, so its checks, with and without the root clock gate, must find a difference.
+MUTANT_PROOFS := slice0 slice0_gated slice90 slice103 slice96 top3 top92
+MUTANT_PROOF_MODE ?= prove
+MUTANT_PROOF_DEPTH ?= 12
 .PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 mutant-proofs: merge-mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 

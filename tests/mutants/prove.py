@@ -25,6 +25,15 @@ SURVIVORS = {
         "expect": "FAIL",
         "reason": "caught by the issue case; the proof must find the same difference",
     },
+    "slice0_gated": {
+        "draw": "slice0 in the model with the reset and the root clock gate",
+        "edits": [],
+        "gated": True,
+        "least_depth": 20,
+        "expect": "FAIL",
+        "reason": "the gated model must also find the difference that the issue case shows, which "
+                  "takes the reset, the enable's lead and a row's nine cycles",
+    },
     "slice90": {
         "draw": "sce_slice: 'nreads != 2'd0' stuck at 1 in enter_one of bank 7",
         "edits": [
@@ -33,6 +42,7 @@ SURVIVORS = {
             ("sce_slice.sv", "sce_slice_bank_mutant u_bank (",
              "sce_slice_bank_mutant #(.MUTANT(bank == 7)) u_bank ("),
         ],
+        "bank": 7,
         "reason": "a pass that reads no column (PRED, NPRED) reads bank 7 into operand a, which "
                   "neither the predicate bit nor anything the merge unit takes from a filter uses",
     },
@@ -44,6 +54,7 @@ SURVIVORS = {
             ("sce_slice.sv", "sce_slice_bank_mutant u_bank (",
              "sce_slice_bank_mutant #(.MUTANT(bank == 2)) u_bank ("),
         ],
+        "bank": 2,
         "reason": "as slice90, in bank 2",
     },
     "slice96": {
@@ -76,6 +87,7 @@ SURVIVORS = {
                   "written before a row reads them",
     },
 }
+SURVIVORS["slice0_gated"]["edits"] = SURVIVORS["slice0"]["edits"]
 
 SLICE_FILES = ["sce_slice.sv", "sce_slice_bank.sv", "sce_slice_lane.sv"]
 RENAMES = ["sce_slice", "sce_slice_bank", "sce_slice_lane", "sce_sram_256x32"]
@@ -117,9 +129,11 @@ def add_parameter(text, module):
 def sby_text(name, mutant_files, mode, depth, timeout):
     survivor = SURVIVORS[name]
     enable = survivor.get("enable_in_reset", False)
+    gated = survivor.get("gated", enable)
     files = [ROOT / "rtl" / f for f in ["sce_pkg.sv"] + SLICE_FILES] + mutant_files
     files += [HERE / "stubs.sv", HERE / "slice_pair.sv"]
-    defines = "" if enable else "-D GATE_OPEN"
+    defines = "" if gated else "-D GATE_OPEN"
+    differing_bank = survivor.get("bank", -1)
     connects = []
     for bank in range(8):
         good = f"u_good.g_bank[{bank}].u_bank.u_sram"
@@ -127,24 +141,35 @@ def sby_text(name, mutant_files, mode, depth, timeout):
         for mine, theirs in (("good_value", "read_value"), ("good_reading", "reading"),
                              ("good_addr", "addr")):
             connects.append(f"connect -set {mutant}.{mine} {good}.{theirs}")
-    engine = "abc pdr" if mode == "prove" else "abc bmc3"
+    # The gated runs leave the slice's own checks to the bench, because they compare with the ungated
+    # clock, which an induction from an arbitrary gate state cannot relate to the gated flops.
+    gated_commands = ""
+    if gated:
+        gated_commands = "\n".join([
+            "chformal -assert -remove t:$check a:src=*/sce_slice* %i",
+            "formalff -clk2ff w:clock_phase %ci1 t:$dff %i",
+            "setattr -unset replaced_by_gclk w:formal_clock"])
+    engines = {"bmc": "abc bmc3", "pdr": "abc pdr", "prove": "smtbmc yices"}
+    engine = engines[mode]
+    sby_mode = "bmc" if mode == "bmc" else "prove"
     # The gated run takes two steps a cycle.
-    steps = 2 * depth if enable else depth
+    steps = 2 * depth if gated else depth
     return f"""[options]
-mode {mode}
+mode {sby_mode}
 depth {steps}
 timeout {timeout}
-{"multiclock on" if enable else ""}
+{"multiclock on" if gated else ""}
 
 [engines]
 {engine}
 
 [script]
 plugin -i slang
-read_slang --top slice_pair {defines} -G MUTANT_ENABLE_IN_RESET={int(enable)} {' '.join(str(f) for f in files)}
+read_slang --top slice_pair {defines} -G GATED={int(gated)} -G MUTANT_ENABLE_IN_RESET={int(enable)} -G DIFFERING_BANK={differing_bank} {' '.join(str(f) for f in files)}
 hierarchy -top slice_pair
 proc
 flatten
+{gated_commands}
 {chr(10).join(connects)}
 setundef -undriven -anyseq
 opt_clean
@@ -158,17 +183,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("survivor", choices=sorted(SURVIVORS))
     parser.add_argument("--out", type=pathlib.Path, required=True)
-    parser.add_argument("--mode", choices=["prove", "bmc"], default="prove")
-    parser.add_argument("--depth", type=int, default=24, help="cycles")
+    parser.add_argument("--mode", choices=["prove", "pdr", "bmc"], default="prove",
+                        help="k-induction, property-directed reachability or a bounded check")
+    parser.add_argument("--depth", type=int, default=12, help="cycles")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds before sby gives up")
     args = parser.parse_args()
 
+    survivor = SURVIVORS[args.survivor]
+    args.depth = max(args.depth, survivor.get("least_depth", 0))
     folder = args.out.resolve() / f"{args.survivor}_{args.mode}"
     folder.mkdir(parents=True, exist_ok=True)
     files = mutant_copy(args.survivor, folder)
     job = folder / "pair.sby"
     job.write_text(sby_text(args.survivor, files, args.mode, args.depth, args.timeout))
-    survivor = SURVIVORS[args.survivor]
     print(f"{args.survivor}: {survivor['draw']}")
     print(f"  reason: {survivor['reason']}")
     result = subprocess.run(["sby", "-f", job.name], cwd=folder)

@@ -20,17 +20,21 @@ module slice_pair
   input  logic [LANES-1:0]    idx_pred
 );
 
-  // A survivor that only stretches the enable after a reset gets its own enable, and only then are the
-  // reset and the root clock gate modelled. Elsewhere both copies start from zeros, which is the state
-  // that a reset leaves in every register that has one, and the gate stays open, which holds both
-  // copies alike.
+  // The reset and the root clock gate are modelled only in the gated runs, and a survivor that only
+  // stretches the enable after a reset gets its own enable there. Elsewhere both copies start from
+  // zeros, which is the state that a reset leaves in every register that has one, and the gate stays
+  // open, which holds both copies alike.
+  parameter bit GATED = 1'b0;
   parameter bit MUTANT_ENABLE_IN_RESET = 1'b0;
+  parameter int DIFFERING_BANK = -1;   // the bank that the survivor changes, if any
 
-  localparam int RESET_CYCLES = MUTANT_ENABLE_IN_RESET ? RESET_MIN_CYCLES : 0;
+  localparam int RESET_CYCLES = GATED ? RESET_MIN_CYCLES : 0;
 
   // CLOCK OF THE GATED RUN
-  // With the root gate modelled, the model takes half cycles, and clk must toggle in each.
-  (* gclk *) logic formal_clock;
+  // With the root gate modelled, the model takes half cycles, and clk must toggle in each. The script
+  // turns the flop of clock_phase into one that takes every step, because the front end drops a gclk
+  // attribute and would leave formal_clock free to stall.
+  logic formal_clock;
   logic clock_phase = 1'b0;
 
   always_ff @(posedge formal_clock) begin
@@ -38,7 +42,7 @@ module slice_pair
   end
 
   always_comb begin
-    if (MUTANT_ENABLE_IN_RESET) begin
+    if (GATED) begin
       assume (clk == clock_phase);
     end
   end
@@ -97,7 +101,7 @@ module slice_pair
   logic       passed = 1'b0;        // a descriptor since reset
   logic       proj_q = 1'b0;
   logic [1:0] nreads_q = '0;
-  logic [9:0] recent_rows = '0;     // rows on idx in the last ten cycles
+  logic [9:0] recent_rows = '0;     // rows on idx in each of the last ten cycles
   logic [2:0] recent_loads = '0;
   logic [LANES-1:0] entering = '0;  // rows at the slice's port register
   logic [9*LANES-1:0] entering_row = '0;
@@ -105,6 +109,7 @@ module slice_pair
   logic [4:0] reads [BANKS];
   logic [4:0] queued_next [BANKS];
   logic [3:0] enable_for = '0;      // cycles that slice_clk_en has been high
+  logic [1:0] enable_history = '0;  // slice_clk_en of the last two cycles
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -144,6 +149,7 @@ module slice_pair
     end
     entering_row <= idx_row;
     enable_for <= !slice_clk_en ? '0 : (enable_for == 4'hF ? enable_for : enable_for + 4'd1);
+    enable_history <= {enable_history[0], slice_clk_en};
   end
 
   // ENVIRONMENT
@@ -156,20 +162,128 @@ module slice_pair
     if (!rst_n || top_enable_reset) begin
       assume (!(pass_valid || load_valid || |idx_valid));
     end else begin
-      assume (!(pass_valid && (|idx_valid || |recent_rows)));
+      assume (!(pass_valid && (|idx_valid || |recent_rows[8:0])));
       assume (!(pass_valid && pass_nreads == 2'd3));
       assume (!(pass_valid && (pass_nreads == 2'd0) != (!pass_proj && (pass_op == OP_PRED || pass_op == OP_NPRED))));
-      assume (!(load_valid && (|idx_valid || |recent_rows || |entering)));
+      assume (!(load_valid && (|idx_valid || |recent_rows[8:0])));
       assume (!(|idx_valid && !passed));
-      if (MUTANT_ENABLE_IN_RESET) begin
+      if (GATED) begin
         assume (!((|idx_valid || load_valid || pass_valid) && enable_for < 4'd2));
-        assume (!(!slice_clk_en && (|idx_valid || |recent_rows || |recent_loads)));
+        assume (!(!slice_clk_en && (|idx_valid || |recent_rows[8:0] || |recent_loads)));
       end
       for (int bank = 0; bank < BANKS; bank++) begin
         assume (queued_next[bank] <= 5'd2);
       end
     end
   end
+
+  // FACTS FOR THE INDUCTION
+  // Every reachable state of the pair meets these, and an induction from an arbitrary state needs
+  // them to rule out queues that disagree with the merge unit's copy and registers that are only
+  // loaded by a descriptor. In the gated runs they hold from the first cycle after the extra edge of
+  // a stretched enable, which comes three cycles after rst_n rises.
+  `define GOOD_BANK u_good.g_bank[bank].u_bank
+  `define MUTANT_BANK u_mutant.g_bank[bank].u_bank
+  `define GOOD_LANE u_good.g_lane[lane].u_lane
+  `define MUTANT_LANE u_mutant.g_lane[lane].u_lane
+
+  logic settled;
+
+  assign settled = age >= 4'(GATED ? RESET_CYCLES + 4 : 1);
+
+  // descriptor and ports
+  always_comb begin
+    if (settled) begin
+      assert (u_good.pass_nreads_q == nreads_q && u_mutant.pass_nreads_q == nreads_q);
+      assert (u_good.pass_proj_q == proj_q && u_mutant.pass_proj_q == proj_q);
+      assert (u_good.pass_op_q == u_mutant.pass_op_q);
+      assert (u_good.pass_col_a_q == u_mutant.pass_col_a_q && u_good.pass_col_b_q == u_mutant.pass_col_b_q);
+      assert (u_good.pass_imm_q == u_mutant.pass_imm_q);
+      assert (u_good.control == u_mutant.control);
+      assert (u_good.idx_valid_q == entering && u_mutant.idx_valid_q == entering);
+      assert (recent_rows[0] == |entering);
+      assert (!nreads_q[1] || !nreads_q[0]);
+      if (passed) begin
+        assert ((nreads_q == 2'd0) == (!proj_q && (u_good.pass_op_q == OP_PRED || u_good.pass_op_q == OP_NPRED)));
+      end else begin
+        assert (recent_rows == '0);
+      end
+      assert ((u_good.slot_phase ^ MUTANT_ENABLE_IN_RESET) == u_mutant.slot_phase);
+      if (GATED) begin
+        assert (u_good.rst_n_q && u_mutant.rst_n_q);
+        assert (u_good.clk_en_q == u_mutant.clk_en_q && u_good.gate_enable == u_mutant.gate_enable);
+        assert (u_good.clk_en_q == enable_history[0] && u_good.gate_enable == enable_history[1]);
+        assert (u_good.u_root_gate.enable_low == u_mutant.u_root_gate.enable_low);
+        if (!clk) begin
+          assert (u_good.u_root_gate.enable_low == u_good.gate_enable);
+        end
+        if (recent_rows != '0) begin
+          assert (u_good.gate_enable && u_good.clk_en_q);
+        end
+      end
+    end
+  end
+
+  // bank queues
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_facts
+    logic [3:0] good_valid;
+    logic [3:0] mutant_valid;
+
+    assign good_valid = {`GOOD_BANK.head_valid, `GOOD_BANK.tail_valid, `GOOD_BANK.read_valid,
+                         `GOOD_BANK.channel_valid};
+    assign mutant_valid = {`MUTANT_BANK.head_valid, `MUTANT_BANK.tail_valid, `MUTANT_BANK.read_valid,
+                           `MUTANT_BANK.channel_valid};
+
+    always_comb begin
+      if (settled) begin
+        assert (queued[bank] == 2'(`GOOD_BANK.head_valid) + 2'(`GOOD_BANK.tail_valid));
+        assert (!`GOOD_BANK.tail_valid || `GOOD_BANK.head_valid);
+        if (nreads_q == 2'd0) begin
+          assert (good_valid == '0);
+        end
+        if (bank != DIFFERING_BANK || nreads_q != 2'd0) begin
+          assert (mutant_valid == good_valid);
+        end else begin
+          assert (!`MUTANT_BANK.tail_valid);
+        end
+        if (!nreads_q[1]) begin
+          assert (!`GOOD_BANK.head.operand && !`GOOD_BANK.read_operand && !`GOOD_BANK.channel_operand);
+        end
+        if (recent_rows == '0) begin
+          assert (good_valid == '0 && mutant_valid == '0);
+          assert (!`GOOD_BANK.head.operand && !`GOOD_BANK.read_operand && !`GOOD_BANK.channel_operand);
+        end
+      end
+    end
+  end
+
+  // operands of the lanes
+  // A row reads operand a in every pass that reads a column, and operand b in a two-read pass.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_facts
+    always_comb begin
+      if (settled) begin
+        if (entering[lane]) begin
+          assert (u_good.idx_row_q[9*lane +: 9] == entering_row[9*lane +: 9]);
+          assert (u_mutant.idx_row_q[9*lane +: 9] == entering_row[9*lane +: 9]);
+          assert (u_good.idx_pred_q[lane] == u_mutant.idx_pred_q[lane]);
+        end
+        if (recent_rows == '0) begin
+          assert (!`GOOD_LANE.busy && !`MUTANT_LANE.busy);
+        end
+        if (`GOOD_LANE.operand_valid && nreads_q != 2'd0) begin
+          assert (`GOOD_LANE.operand_a == `MUTANT_LANE.operand_a);
+        end
+        if (`GOOD_LANE.operand_valid && nreads_q[1]) begin
+          assert (`GOOD_LANE.operand_b == `MUTANT_LANE.operand_b);
+        end
+      end
+    end
+  end
+
+  `undef GOOD_BANK
+  `undef MUTANT_BANK
+  `undef GOOD_LANE
+  `undef MUTANT_LANE
 
   // WHAT THE MERGE UNIT USES
   // res_valid in every cycle, row and bit of a valid result, and its value in a projection.
