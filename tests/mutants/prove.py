@@ -142,23 +142,22 @@ def sby_text(name, mutant_files, mode, depth, timeout):
                              ("good_addr", "addr")):
             connects.append(f"connect -set {mutant}.{mine} {good}.{theirs}")
     # The gated runs leave the slice's own checks to the bench, because they compare with the ungated
-    # clock, which an induction from an arbitrary gate state cannot relate to the gated flops.
+    # clock, which an induction from an arbitrary gate state cannot relate to the gated flops. The
+    # root gate becomes an enable of each gated flop, so these runs also take one step a cycle.
     gated_commands = ""
     if gated:
         gated_commands = "\n".join([
             "chformal -assert -remove t:$check a:src=*/sce_slice* %i",
-            "formalff -clk2ff w:clock_phase %ci1 t:$dff %i",
-            "setattr -unset replaced_by_gclk w:formal_clock"])
+            "opt_expr",
+            "opt_clean",
+            "formalff -declockgate"])
     engines = {"bmc": "abc bmc3", "pdr": "abc pdr", "prove": "smtbmc yices"}
     engine = engines[mode]
     sby_mode = "bmc" if mode == "bmc" else "prove"
-    # The gated run takes two steps a cycle.
-    steps = 2 * depth if gated else depth
     return f"""[options]
 mode {sby_mode}
-depth {steps}
+depth {depth}
 timeout {timeout}
-{"multiclock on" if gated else ""}
 
 [engines]
 {engine}
@@ -169,12 +168,12 @@ read_slang --top slice_pair {defines} -G GATED={int(gated)} -G MUTANT_ENABLE_IN_
 hierarchy -top slice_pair
 proc
 flatten
-{gated_commands}
 {chr(10).join(connects)}
 setundef -undriven -anyseq
 opt_clean
 # both copies start from zeros, their operand slots included
 memory_map
+{gated_commands}
 zinit -all
 """
 

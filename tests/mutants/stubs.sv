@@ -6,19 +6,17 @@ module sce_clock_gate (
   output logic gclk
 );
 
-  // The enable is taken while the clock is low, as in the library's gate.
+  // The library's gate takes the enable while the clock is low. The enable's register runs on the
+  // ungated clock and is steady for the whole cycle, so the model needs no latch, and the script turns
+  // the and gate into an enable of every flop behind it.
   logic enable_low;
 
-  always_latch begin
-    if (!clk) begin
-      enable_low = enable || test_enable;
-    end
-  end
+  assign enable_low = enable || test_enable;
 
 `ifdef GATE_OPEN
   assign gclk = clk;
 `else
-  assign gclk = clk && enable_low;
+  assign gclk = clk & enable_low;
 `endif
 
 endmodule
