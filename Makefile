@@ -43,8 +43,9 @@ function-%:
 
 # SURVIVOR PROOFS
 # Mutants that no test at the top's ports shows, each paired with the slice as built under the merge
-# unit's protocol (tests/mutants) and proved by induction over twelve cycles. The issue case catches
-# slice0, so its checks, with and without the root clock gate, must find a difference.
+# unit's protocol (tests/mutants) and proved by induction over twelve cycles. Each proof runs its bounded
+# check and its induction step side by side, so make -j2 takes four cores. The issue case catches slice0,
+# so its checks, with and without the root clock gate, must find a difference.
 MUTANT_PROOFS := slice0 slice0_gated slice90 slice103 slice96 top3 top92
 MUTANT_PROOF_MODE ?= prove
 MUTANT_PROOF_DEPTH ?= 12

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import pathlib
 import re
 import subprocess
@@ -151,7 +152,7 @@ def sby_text(name, mutant_files, mode, depth, timeout):
             "opt_expr",
             "opt_clean",
             "formalff -declockgate"])
-    engines = {"bmc": "abc bmc3", "pdr": "abc pdr", "prove": "smtbmc yices"}
+    engines = {"bmc": "abc bmc3", "pdr": "abc pdr", "step": "smtbmc --induction yices"}
     engine = engines[mode]
     sby_mode = "bmc" if mode == "bmc" else "prove"
     return f"""[options]
@@ -182,8 +183,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("survivor", choices=sorted(SURVIVORS))
     parser.add_argument("--out", type=pathlib.Path, required=True)
-    parser.add_argument("--mode", choices=["prove", "pdr", "bmc"], default="prove",
-                        help="k-induction, property-directed reachability or a bounded check")
+    parser.add_argument("--mode", choices=["prove", "pdr", "bmc", "step"], default="prove",
+                        help="k-induction (a bounded check and an induction step), property-directed "
+                             "reachability, a bounded check or the step alone")
     parser.add_argument("--depth", type=int, default=12, help="cycles")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds before sby gives up")
     args = parser.parse_args()
@@ -193,22 +195,37 @@ def main():
     folder = args.out.resolve() / f"{args.survivor}_{args.mode}"
     folder.mkdir(parents=True, exist_ok=True)
     files = mutant_copy(args.survivor, folder)
-    job = folder / "pair.sby"
-    job.write_text(sby_text(args.survivor, files, args.mode, args.depth, args.timeout))
     print(f"{args.survivor}: {survivor['draw']}")
     print(f"  reason: {survivor['reason']}")
-    result = subprocess.run(["sby", "-f", job.name], cwd=folder)
+
+    # A proof is a bounded check from reset, which is the base case, and an induction step, run side
+    # by side. The step alone leaves sby's status unknown, so its own log gives the verdict. Under make,
+    # sby would queue its processes on the job server, so it runs outside it.
+    jobs = ["bmc", "step"] if args.mode == "prove" else [args.mode]
+    environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS")}
+    running = {}
+    for job in jobs:
+        name = f"pair_{job}"
+        (folder / f"{name}.sby").write_text(sby_text(args.survivor, files, job, args.depth, args.timeout))
+        running[job] = subprocess.Popen(["sby", "-f", f"{name}.sby"], cwd=folder, env=environment)
+    codes = {jobs[0]: running[jobs[0]].wait()}
+    if codes[jobs[0]] == 2 and "step" in running:
+        running["step"].terminate()
+    codes.update({job: process.wait() for job, process in running.items()})
 
     # sby gives 0 for a proof, 2 for a counterexample and other codes for no verdict.
     verdicts = {0: "PASS", 2: "FAIL"}
-    verdict = verdicts.get(result.returncode, "NONE")
+    verdict = verdicts.get(codes[jobs[0]], "NONE")
+    if args.mode == "prove" and verdict == "PASS":
+        summary = (folder / "pair_step" / "logfile.txt").read_text()
+        if "returned pass for induction" not in summary:
+            verdict = "NONE"
     expected = survivor.get("expect", "PASS")
     words = {"PASS": f"no difference in {args.depth} cycles" if args.mode == "bmc" else "proved",
-             "FAIL": "counterexample", "NONE": f"no verdict (sby {result.returncode})"}
+             "FAIL": "counterexample", "NONE": f"no verdict (sby {codes})"}
     print(f"{args.survivor} {args.mode}: {words[verdict]}, expected "
           f"{'a counterexample' if expected == 'FAIL' else 'none'}")
     return 0 if verdict == expected else 1
-
 
 if __name__ == "__main__":
     sys.exit(main())
