@@ -448,3 +448,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 023-slice-top-survivors
+   * - survivor proofs by induction
+     - sce_slice, sce_top
+     - RTL proof
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 025-survivor-proofs
