@@ -183,9 +183,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("survivor", choices=sorted(SURVIVORS))
     parser.add_argument("--out", type=pathlib.Path, required=True)
-    parser.add_argument("--mode", choices=["prove", "pdr", "bmc", "step"], default="prove",
+    parser.add_argument("--mode", choices=["prove", "pdr", "bmc"], default="prove",
                         help="k-induction (a bounded check and an induction step), property-directed "
-                             "reachability, a bounded check or the step alone")
+                             "reachability or a bounded check")
     parser.add_argument("--depth", type=int, default=12, help="cycles")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds before sby gives up")
     args = parser.parse_args()
@@ -226,6 +226,7 @@ def main():
     print(f"{args.survivor} {args.mode}: {words[verdict]}, expected "
           f"{'a counterexample' if expected == 'FAIL' else 'none'}")
     return 0 if verdict == expected else 1
+
 
 if __name__ == "__main__":
     sys.exit(main())
