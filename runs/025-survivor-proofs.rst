@@ -32,7 +32,8 @@ Runs, with ``ulimit -v`` at 8 GB and at most four solver processes at a time:
   mutant-proof-slice0_gated``, and prove.py for top 92 (``--timeout 2100``) and
   top 3
 - on 33a6002, in the two-part form: ``make -j2 mutant-proof-slice0
-  mutant-proof-slice96``
+  mutant-proof-slice96``, then ``make -j2 mutant-proof-top3
+  mutant-proof-slice0_gated``
 
 Facts for the induction
 -----------------------
@@ -114,9 +115,9 @@ Results
      - 21 s
    * - slice0_gated, self-test
      - reset and gate
-     - make, 376f32a
+     - make, two parts
      - difference at cycle 15 (operand a), as expected
-     - 39 s
+     - 21 s
    * - slice 90
      - open gate
      - make, 730f47f
@@ -134,9 +135,9 @@ Results
      - 300 s (base case 32 s)
    * - top 3
      - open gate
-     - prove.py, 376f32a
+     - make, two parts
      - proved
-     - 512 s
+     - 511 s (base case 37 s)
    * - top 92
      - reset and gate
      - prove.py, 376f32a
@@ -187,8 +188,7 @@ Still open
 - The proofs hold for one reset at the start. A reset in the middle of a pass is
   not modelled. For top 92 every later reset gives the mutant one more extra
   edge, which flips slot_phase back, and this was not checked.
-- Top 3 and top 92 have not been run in the two-part form, and ``make
-  mutant-proofs`` has not yet finished as a whole. Their proofs on 376f32a used
-  the same model.
+- Top 92 has not been run in the two-part form, and ``make mutant-proofs``
+  has not yet finished as a whole. Its proof on 376f32a used the same model.
 - The sign-off command still counts the five as survivors, because its own
   proof compares res_data in every cycle. They stay within the bars.
