@@ -110,23 +110,28 @@ Open:
   BUFx24), and two ports still read over 0.32 ns into the unit's own 10 fF
   load, which no limit covers. At the top every pin is within its limit. A
   buffer near each port would be the better cure, but it moves the floorplan.
-- Five mutants survive at the merge unit. Three of them (15, 94 and 102) keep
-  one bank's copy of the slice queue through a reset. A proof on the compactor
-  shows that they change no output (`make merge-mutant-proofs`), but the
-  command's own proof does not finish on the whole unit. The other two (16 and
-  19) take lane 3's head as valid in a rival term. No input within the slices'
-  contract shows them, and their proof did not finish. The bench at the merge
-  unit's own ports (`tb/sce_merge_tb.sv`), which starts passes in the first
-  cycle out of reset and reads the partial outputs back after each reset,
-  catches none of the five (run record 022).
-- Three mutants survive at the slice (90 and 103, an extra bank read in passes
-  that read no column, and 96, lane 4's operand-b register written in every
-  cycle) and three at the top (3, the same crossbar case in slice 2, 31, a
-  constant of the merge unit's write_valid memory, and 92, slice_clk_en high
-  in reset). Apart from 31, none of them changes what the merge unit reads
-  from a slice, and none can be shown at the top's ports. Bounded checks of each against the
-  unchanged slice (`make mutant-proofs`) found no difference within 15 to 20
-  cycles and stopped without a verdict, so none is proved (run record 023).
+- The sign-off command counts eleven survivors that no test at the ports can
+  show, each backed by a proof of the project's own instead
+  (`make mutant-proofs`):
+  - merge 15, 94 and 102 keep one bank's copy of the slice queue through a
+    reset. A proof on the compactor shows that they change no output (run
+    record 022).
+  - merge 16 and 19 take lane 3's head as valid in a rival term. The
+    compactor's row-order invariants, proved by k-induction, make them
+    equivalent within the slices' contract (run record 026).
+  - top 31 resets bank 6's partial-output write enable to 1. A proof on a pair
+    of merge units shows that it only adds a bank write in the cycle after a
+    reset edge. The top reads partial outputs only in a drain, where a row
+    that the batch did not write is unspecified, and the merge unit's own bench
+    catches the same fault (run record 026).
+  - slice 90, 103 and 96 and top 3 and 92 are proved by induction over twelve
+    cycles not to change what the merge unit reads from a slice, under the
+    merge unit's protocol (run record 025). These proofs model one reset, at
+    the start, so a reset in the middle of a pass is not covered.
+
+  The command's own proof leaves every input free and compares every output in
+  every cycle, so it still counts these as survivors. The figures meet the
+  required catch rates.
 - The issue-order run that catches slice 0 and top 20 and 25, and the merge
   unit's own bench, are extra benches, which the command does not count at a
   release. B0's whole runs came before both were added, and the issue-order
