@@ -48,10 +48,12 @@ figures of run record 021 (run record 024).
 | sce_top_b0 | `signoff run signoff/sce_top_b0.toml --record` at 4ee1a65 | SIGNOFF PASS, 29 passed (levels included) | 24 min |
 
 After those runs, the merge unit's own bench joined the A0 and B0 merge
-configurations and the issue-order run the slice's and the top's, as extra
-benches (run records 022 and 023). The command's design, bench, coverage and
-mutant checks passed with them at each A0 level, and design and coverage at
-the B0 merge unit. No whole run has been made with them.
+configurations and the issue-order run the slice's, the top's and the B0
+top's, as extra benches (run records 022 and 023). With them, the A0 levels
+gave SIGNOFF PASS again in whole runs at commit 4b26dd1, on the rebuilt layout
+and with the figures of run record 021 (slice 7 min, merge 1 h 21 min, top
+27 min, run record 027). At B0 only the function checks were run with them.
+The excerpts in `signoff/reports/` come from these last runs.
 
 The merge unit's rtl check needs about 42 GB. On this 47 GB machine its run
 was given three cores (`make signoff` does that) and the machine a 24 GB swap
