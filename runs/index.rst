@@ -525,3 +525,36 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 025-survivor-proofs
+   * - slice, whole sign-off at 4b26dd1 with the extra benches
+     - sce_slice
+     - GDS, SIGNOFF PASS
+     - +81.8
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - -
+     - 13,179
+     - 027-a0-whole-runs-with-new-benches
+   * - merge, whole sign-off at 4b26dd1 with the extra benches
+     - sce_merge
+     - GDS, SIGNOFF PASS
+     - +45.1
+     - 0
+     - +0.33
+     - 0
+     - 0
+     - -
+     - 50,594
+     - 027-a0-whole-runs-with-new-benches
+   * - top, whole sign-off at 4b26dd1 with the extra benches
+     - sce_top
+     - GDS, SIGNOFF PASS (levels included)
+     - +80.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - -
+     - 10,819
+     - 027-a0-whole-runs-with-new-benches
