@@ -114,7 +114,8 @@ Open:
   buffer near each port would be the better cure, but it moves the floorplan.
 - The sign-off command counts eleven survivors that no test at the ports can
   show, each backed by a proof of the project's own instead
-  (`make mutant-proofs`):
+  (`make mutant-proofs`, which passed as a whole in 51 minutes, run record
+  027):
   - merge 15, 94 and 102 keep one bank's copy of the slice queue through a
     reset. A proof on the compactor shows that they change no output (run
     record 022).
