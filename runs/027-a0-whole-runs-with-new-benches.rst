@@ -52,7 +52,7 @@ three cores, against 2 h 48 min in record 021.
 Mutant proofs
 -------------
 
-``make -j2 mutant-proofs`` at commit 1854801 passed as a whole for the first
+``make -j2 mutant-proofs`` at commit a688b15 passed as a whole for the first
 time, in 51 minutes. Every proof that stands for a survivor closed, and every
 change that must be found was found:
 
