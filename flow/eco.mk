@@ -9,7 +9,7 @@ ECO_B0_PATCHES := eco/b0/rtl.patch eco/b0/tb.patch
 # Each B0 stage below is redone when the content of its inputs changes, as in A0, and never on a new date
 # alone: a new bench file then rewrites the copy but synthesizes nothing.
 $(ECO_B0_DIR)/stamps/copy.sha: FORCE
-	@flow/stamp.sh $@ "" $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_B0_PATCHES) eco/b0/skew_case.py \
+	@flow/stamp.sh $@ "" $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_B0_PATCHES) eco/b0/skew_case.py eco/b0/age_case.py \
 	    eco/b0/designs.py $(wildcard model/*.py) designs/sce_merge.json designs/sce_top.json
 
 $(ECO_B0_DIR)/copy.done: $(ECO_B0_DIR)/stamps/copy.sha
@@ -18,6 +18,7 @@ $(ECO_B0_DIR)/copy.done: $(ECO_B0_DIR)/stamps/copy.sha
 	cp -r rtl tb $(ECO_B0_DIR)/
 	for patch in $(ECO_B0_PATCHES); do patch -d $(ECO_B0_DIR) -p1 --batch --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 eco/b0/skew_case.py $(ECO_B0_DIR)/tests/cases
+	python3 eco/b0/age_case.py $(ECO_B0_DIR)/tests/cases
 	python3 eco/b0/designs.py $(abspath $(ECO_B0_DIR))
 	touch $@
 

@@ -80,6 +80,29 @@ files = [
 ]
 plusargs = ["+test=skew +cases=$build/eco/b0/tests/cases +revision=B0"]
 
+# LANE AGE RUN
+# Lanes 3 and 5 of slice 0 want one bank in the same cycle of a timed projection, so a wrong age
+# between them moves the pass time.
+[[extra_bench]]
+top = "sce_tb"
+files = [
+  "$build/eco/b0/rtl/sce_sram_256x64.sv",
+  "$build/eco/b0/rtl/sce_slice.sv",
+  "$build/eco/b0/rtl/sce_slice_bank.sv",
+  "$build/eco/b0/rtl/sce_slice_lane.sv",
+  "$build/eco/b0/rtl/sce_top.sv",
+  "$build/eco/b0/rtl/sce_top_clock_enable.sv",
+  "$build/eco/b0/rtl/sce_top_drain.sv",
+  "$build/eco/b0/rtl/sce_top_ingest.sv",
+  "$build/eco/b0/rtl/sce_top_mask.sv",
+  "$build/eco/b0/rtl/sce_top_program.sv",
+  "$build/eco/b0/rtl/sce_top_reset.sv",
+  "$build/eco/b0/rtl/sce_top_sequencer.sv",
+  "$build/eco/b0/rtl/sce_top_store.sv",
+  "$build/eco/b0/tb/sce_tb.sv",
+]
+plusargs = ["+test=sparse +case=age +seed=21 +cases=$build/eco/b0/tests/cases +revision=B0"]
+
 # MERGE PORT BENCH
 # As in A0. Its checks hold under either write-slot order.
 [[extra_bench]]

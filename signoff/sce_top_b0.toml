@@ -64,6 +64,13 @@ top = "sce_tb"
 files = ["$build/eco/b0/tb/sce_tb.sv"]
 plusargs = ["+test=sparse +case=issue +seed=21 +revision=B0"]
 
+# LANE AGE RUN
+# As in the B0 merge unit.
+[[extra_bench]]
+top = "sce_tb"
+files = ["$build/eco/b0/tb/sce_tb.sv"]
+plusargs = ["+test=sparse +case=age +seed=21 +cases=$build/eco/b0/tests/cases +revision=B0"]
+
 # DIE AT RTL FREEZE
 # As in A0.
 [[goal]]
