@@ -558,3 +558,58 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - 10,819
      - 027-a0-whole-runs-with-new-benches
+   * - B0 merge mutant 21, age run by hand
+     - sce_merge_b0
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 028-b0-mutant21
+   * - B0 merge unit, whole sign-off at 20163f6 with the extra benches
+     - sce_merge_b0
+     - GDS, SIGNOFF PASS (mutant 21 survives)
+     - +23.2
+     - 0
+     - +0.16
+     - -
+     - 0
+     - -
+     - 51,550
+     - 029-b0-whole-runs-with-new-benches
+   * - B0 top, whole sign-off at 20163f6 with the extra benches
+     - sce_top_b0
+     - GDS, SIGNOFF PASS (levels included)
+     - +80.0
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - -
+     - 10,819
+     - 029-b0-whole-runs-with-new-benches
+   * - B0 merge unit, whole sign-off at 5693155 with the age run
+     - sce_merge_b0
+     - GDS, SIGNOFF PASS
+     - +23.2
+     - 0
+     - +0.16
+     - -
+     - 0
+     - -
+     - 51,550
+     - 029-b0-whole-runs-with-new-benches
+   * - B0 top, whole sign-off at 5693155 with the age run
+     - sce_top_b0
+     - GDS, SIGNOFF PASS (levels included)
+     - +80.0
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - -
+     - 10,819
+     - 029-b0-whole-runs-with-new-benches
