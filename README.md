@@ -38,22 +38,25 @@ estimated activity, so those are estimates.
 | sce_top | `make signoff`, clean checkout of 95234c6 | SIGNOFF PASS, 29 passed (levels included) | 55 min |
 
 **B0 is signed off.** The B0 merge unit (the ECO on the routed A0 merge unit)
-and the B0 top (the A0 top around it) gave SIGNOFF PASS in whole runs at commit
-4ee1a65, on a layout rebuilt by `make layout` whose slice run repeated the
-figures of run record 021 (run record 024).
+and the B0 top (the A0 top around it) gave SIGNOFF PASS in whole runs of
+`make signoff-b0` at commit 5693155, with every extra bench of their
+configurations, and B0's scan shift, reset and flat timing checks passed in the
+same run (run record 029). The first B0 whole runs, at commit 4ee1a65, gave the
+same figures (run record 024).
 
 | level | whole sign-off run | result | time |
 |---|---|---|---|
-| sce_merge_b0 | `make signoff-sce_merge_b0` at 4ee1a65 | SIGNOFF PASS, 29 passed (frozen and the ECO's cell goal included) | 1 h 26 min |
-| sce_top_b0 | `signoff run signoff/sce_top_b0.toml --record` at 4ee1a65 | SIGNOFF PASS, 29 passed (levels included) | 24 min |
+| sce_merge_b0 | `make signoff-b0` at 5693155 | SIGNOFF PASS, 29 passed (frozen and the ECO's cell goal included) | 1 h 15 min |
+| sce_top_b0 | `make signoff-b0` at 5693155 | SIGNOFF PASS, 29 passed (levels included) | 26 min |
 
-After those runs, the merge unit's own bench joined the A0 and B0 merge
+After the A0 runs above, the merge unit's own bench joined the A0 and B0 merge
 configurations and the issue-order run the slice's, the top's and the B0
-top's, as extra benches (run records 022 and 023). With them, the A0 levels
-gave SIGNOFF PASS again in whole runs at commit 4b26dd1, on the rebuilt layout
-and with the figures of run record 021 (slice 7 min, merge 1 h 21 min, top
-27 min, run record 027). At B0 only the function checks were run with them.
-The excerpts in `signoff/reports/` come from these last runs.
+top's, as extra benches (run records 022 and 023), and the age run joined both
+B0 configurations (run record 028). With them, the A0 levels gave SIGNOFF PASS
+again in whole runs at commit 4b26dd1, on the rebuilt layout and with the
+figures of run record 021 (slice 7 min, merge 1 h 21 min, top 27 min, run
+record 027). The excerpts in `signoff/reports/` come from these A0 runs and
+from the B0 runs at 5693155.
 
 The merge unit's rtl check needs about 42 GB. On this 47 GB machine its run
 was given three cores (`make signoff` does that) and the machine a 24 GB swap
@@ -65,8 +68,8 @@ file. Without them the check was killed for memory inside a whole run.
 | projection pass, fully active | 256 + 24 = 280 cycles | 272 | bench `workload`, commit 898f158 |
 | two-column pass, fully active | 128 + 24 = 152 cycles | 148 | bench `twocol`, commit 898f158 |
 | lanes per slice | 6 to 8 | 8 | cycle model, run record 001 |
-| setup, sign-off | met | slice +81.8 ps, merge +45.1 ps, top +80.1 ps (B0: merge +23.2 ps, top +80.0 ps) | run records 021, 024 |
-| hold, sign-off | met | slice +3.8 ps, merge +0.3 ps, top +10.8 ps (B0: merge +0.16 ps, top +10.8 ps) | run records 021, 024 |
+| setup, sign-off | met | slice +81.8 ps, merge +45.1 ps, top +80.1 ps (B0: merge +23.2 ps, top +80.0 ps) | run records 021, 029 |
+| hold, sign-off | met | slice +3.8 ps, merge +0.3 ps, top +10.8 ps (B0: merge +0.16 ps, top +10.8 ps) | run records 021, 029 |
 | flat timing, all registers | met at SS and FF, func and shift | setup +37.4 ps (SS func), hold +5.3 ps (FF) | `make flat-timing`, run record 021 |
 | clock skew over the chip's 26,469 registers | none set | 32.7 ps at SS, 28.2 ps at FF (late) | `make clock-report`, run record 021 |
 | slice cells (synthesis) | ceiling 40,000 (the command passes 1.5 times) | 13,179 | run record 002 |
@@ -75,7 +78,7 @@ file. Without them the check was killed for memory inside a whole run.
 | outline at freeze | goals | slice 100.44 x 100.44 um, merge 120.528 x 192.24 um, top 377.568 x 245.70 um | implementation plan, RTL freeze |
 | SLVT share, routed | at most 35% | slice 0.9%, merge 6.6%, top's own cells 4.9% | `make routed-check-floorplan`, run record 021 |
 | static IR, estimate | top 2.5%, partition 0.5% | top 0.93%, slice 0.46%, merge 0.45% (floorplan) | run records 005, 012 |
-| mutants caught | 26 of 30 all, 14 of 20 control | slice 30/17, merge 27/18, top 28/19, with the extra benches (the design's own runs alone: slice 29/17, merge 27/18, top 26/19) | run records 022, 023 |
+| mutants caught | 26 of 30 all, 14 of 20 control | slice 30/17, merge 27/18, top 28/19, with the extra benches (the design's own runs alone: slice 29/17, merge 27/18, top 26/19); B0 merge 27/18, B0 top 28/19 (alone: 26/18 both) | run records 022, 023, 029 |
 | coverage, lines / branches | 90% / 90% | slice 99.2/97.3%, merge 100/100%, top 99.6/99.3% | run record 017 |
 | B0 ECO cells added or moved | at most 250 | 141 added, 0 moved | `make eco-b0-merge`, run record 021 |
 
@@ -135,12 +138,15 @@ Open:
   The command's own proof leaves every input free and compares every output in
   every cycle, so it still counts these as survivors. The figures meet the
   required catch rates.
-- The issue-order run that catches slice 0 and top 20 and 25, and the merge
-  unit's own bench, are extra benches, which the command does not count at a
-  release. B0's whole runs came before both were added, and the issue-order
-  run has since joined the B0 top's configuration. The B0 merge unit also leaves
-  mutant 21 (an age term) that the A0 bench's timed batches catch, which has
-  not been looked into (run record 024).
+- The issue-order run that catches slice 0 and top 20 and 25, the merge unit's
+  own bench, and the B0 age run that catches the B0 merge unit's mutant 21 are
+  extra benches, which the command does not count at a release. The A0 bench's
+  timed batches catch mutant 21 in A0, but under B0's rotating priority no
+  timed batch of the cases moves with it (run record 028).
+- At B0 the survivors are A0's: merge 15, 16, 19, 94 and 102, and top 3, 31
+  and 92. The B0 patch changes only the write-slot arbiter, so the proofs of
+  all but top 31 rest on units that B0 leaves as they are. Top 31's proof pairs
+  two A0 merge units, and no proof was run on the B0 copy.
 - The merge unit's assertions arm on any reset pulse, as the slice's did before
   a9dd492. This has not been seen to fail, and it was left because any edit of
   the merge RTL moves its netlist.
@@ -197,7 +203,8 @@ the placed slice with its self-test.
 an empty HOME (commit 7943620), and passed. At commit 7616488 it passed in
 16 min 13 s, with a `make signoff` beside it on the machine. At commit d79f15b,
 with the new benches, it passed in 12 min 30 s, with mutant proofs of other
-runs beside it, and at commit 5a6893f in 11 min 28 s.
+runs beside it, at commit 5a6893f in 11 min 28 s, and at commit 5693155 in
+12 min 43 s, with the B0 top's whole run beside it.
 
 ![Routed top: the four slices and the merge unit as abstracts, the top's own wires on M2 to M7](doc/figures/sce_top_route.png)
 
