@@ -39,6 +39,14 @@ merge-mutant-proofs:
 	tests/mutants/order.py --out $(BUILD_DIR)/mutants/order --seconds $(ORDER_SECONDS)
 	tests/mutants/order.py order_3_4 --out $(BUILD_DIR)/mutants/order_3_4 --seconds $(ORDER_SECONDS); test $$? -eq 1
 
+# The B0 patch changes the write-slot arbiter, which lies inside top mutant 31's pair of merge units, so
+# that proof and the change that it must find run again on the B0 copy.
+.PHONY: b0-mutant-proofs
+b0-mutant-proofs: $(ECO_B0_DIR)/copy.done
+	RTL_DIR=$(abspath $(ECO_B0_DIR))/rtl tests/mutants/prove.sh write_reset $(BUILD_DIR)/mutants/write_reset_b0 300
+	RTL_DIR=$(abspath $(ECO_B0_DIR))/rtl tests/mutants/prove.sh write_reset_hit $(BUILD_DIR)/mutants/write_reset_hit_b0 300; \
+	    test $$? -eq 1
+
 # FUNCTION
 # The bench, coverage and mutants at every level; a partition is tested where it stands in the top.
 FUNCTION_CHECKS ?= lock,design,bench

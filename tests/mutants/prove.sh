@@ -1,10 +1,11 @@
 #!/bin/sh
-# tests/mutants/prove.sh CHANGE [FOLDER] [SECONDS]
+# tests/mutants/prove.sh CHANGE [FOLDER] [SECONDS]; RTL_DIR picks another copy of rtl/
 set -e
 change=$1
 folder=${2:-build/mutants/$change}
 seconds=${3:-900}
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 mkdir -p "$folder"
 
 # CHANGED COPY
@@ -55,8 +56,8 @@ case $change in
     exit 2
     ;;
 esac
-sed -e "$edit" -e "s/^module $module\$/module ${module}_changed/" "$root/rtl/$module.sv" > "$folder/changed.sv"
-if [ "$(diff "$root/rtl/$module.sv" "$folder/changed.sv" | grep -c '^>' || true)" != "$lines" ]; then
+sed -e "$edit" -e "s/^module $module\$/module ${module}_changed/" "$rtl/$module.sv" > "$folder/changed.sv"
+if [ "$(diff "$rtl/$module.sv" "$folder/changed.sv" | grep -c '^>' || true)" != "$lines" ]; then
   echo "prove: $change did not apply as $lines changed lines" >&2
   exit 2
 fi
@@ -65,10 +66,10 @@ fi
 # Every flop starts at zero, as for the sign-off command's own proofs, and the
 # output is 1 in any cycle in which the two copies differ at any output.
 # The merge pair cuts out the bank SRAMs and compares their pins instead.
-sources="$root/rtl/sce_pkg.sv $root/rtl/sce_merge_queue.sv $root/rtl/sce_merge_compactor.sv"
+sources="$rtl/sce_pkg.sv $rtl/sce_merge_queue.sv $rtl/sce_merge_compactor.sv"
 harness=$root/tests/mutants/compactor_pair.sv
 if [ "$module" = sce_merge ]; then
-  sources="$sources $root/rtl/sce_merge.sv $root/rtl/sce_merge_word_buffer.sv $root/rtl/sce_merge_write_arbiter.sv"
+  sources="$sources $rtl/sce_merge.sv $rtl/sce_merge_word_buffer.sv $rtl/sce_merge_write_arbiter.sv"
   harness=$root/tests/mutants/merge_pair.sv
 fi
 yosys -q -w "Treating undriven bit" -l "$folder/yosys.log" -p "
