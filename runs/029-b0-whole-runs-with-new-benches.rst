@@ -83,8 +83,16 @@ The B0 merge unit's survivors are now A0's five. The B0 patch changes only the
 write-slot arbiter, so the compactor under them is A0's, and the proofs of run
 records 022 and 026, which are made on the compactor, hold for it as well. The
 B0 top's survivors are A0's 3, 31 and 92. The proofs of 3 and 92 are made on
-the slice, which B0 does not change, and that of 31 on a pair of A0 merge
-units. No proof was run again on the B0 copy.
+the slice, which B0 does not change. That of 31 pairs two merge units with
+their arbiter, so ``make b0-mutant-proofs`` (commit 4ec4e6f) runs it and
+its failing twin on the B0 copy, 19 minutes in all:
+
+::
+
+    write_reset: proved equal at every output but pout_data, and at the bank pins but in the cycle after a reset edge
+    write_reset_hit: differs (Output 0 of miter ".../write_reset_hit_b0/reduced" was asserted in frame 3.  Time =     0.04 sec)
+
+The other proofs were not run again on the B0 copy.
 
 Own checks
 ----------
@@ -98,6 +106,9 @@ registers).
 Not run
 -------
 
+- Commit a3ab19a changed only how the B0 case generators write their files.
+  The eight case files came out byte for byte the same, and no whole run was
+  made on it.
 - The A0 whole runs were not repeated. No A0 file changed since run record 027.
 - The rtl check of the B0 merge unit again leaves 32 of 26,970 compare points
   (``cur_left`` bits of slice 0's compactor) to 20,000 random cycles, as in A0.

@@ -613,3 +613,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - 10,819
      - 029-b0-whole-runs-with-new-benches
+   * - top mutant 31's proof on the B0 copy (make b0-mutant-proofs)
+     - sce_merge_b0
+     - RTL proof
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 029-b0-whole-runs-with-new-benches

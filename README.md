@@ -145,8 +145,10 @@ Open:
   timed batch of the cases moves with it (run record 028).
 - At B0 the survivors are A0's: merge 15, 16, 19, 94 and 102, and top 3, 31
   and 92. The B0 patch changes only the write-slot arbiter, so the proofs of
-  all but top 31 rest on units that B0 leaves as they are. Top 31's proof pairs
-  two A0 merge units, and no proof was run on the B0 copy.
+  all but top 31 rest on units that B0 leaves as they are, and were not run
+  again. Top 31's proof pairs two merge units around the arbiter, so
+  `make b0-mutant-proofs` runs it on the B0 copy, where it passed, and its
+  failing twin, which failed as it must (19 minutes, run record 029).
 - The merge unit's assertions arm on any reset pulse, as the slice's did before
   a9dd492. This has not been seen to fail, and it was left because any edit of
   the merge RTL moves its netlist.
@@ -184,7 +186,7 @@ Make `build` a link to a scratch folder first, e.g.
 | `make route-figures` | the routed pictures in `doc/figures/` |
 | `make eco-b0-bench`, `make eco-b0-merge` | the B0 bench on the patched RTL, and the B0 ECO on the routed merge unit with the command's frozen, equiv and goals checks |
 | `make signoff-b0` | the B0 merge unit's and the B0 top's whole sign-off runs, after `make signoff-sce_slice`, then B0's scan shift, reset and flat timing checks (outside CI: about 2 hours) |
-| `make mutant-proofs`, `make merge-mutant-proofs` | the project's proofs and bounded checks of surviving mutants |
+| `make mutant-proofs`, `make merge-mutant-proofs`, `make b0-mutant-proofs` | the project's proofs and bounded checks of surviving mutants, and top mutant 31's proof on the B0 copy |
 | `make eco-b0-top`, `make eco-b0-top-check` | the B0 top (the B0 merge unit's views and GDS in the A0 top) and the command's slack, electrical, corners and levels checks on it |
 | `make early` | the sign-off command's early checks on every level |
 | `make early-ir` | static IR drop on the first floorplans |
