@@ -206,7 +206,8 @@ an empty HOME (commit 7943620), and passed. At commit 7616488 it passed in
 16 min 13 s, with a `make signoff` beside it on the machine. At commit d79f15b,
 with the new benches, it passed in 12 min 30 s, with mutant proofs of other
 runs beside it, at commit 5a6893f in 11 min 28 s, and at commit 5693155 in
-12 min 43 s, with the B0 top's whole run beside it.
+12 min 43 s, with the B0 top's whole run beside it, and at commit fe27b9a in
+11 min 30 s.
 
 ![Routed top: the four slices and the merge unit as abstracts, the top's own wires on M2 to M7](doc/figures/sce_top_route.png)
 
