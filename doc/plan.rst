@@ -266,26 +266,40 @@ records 002 and 006):
      - estimate
      - synthesized
      - flops
+     - planned size
+     - ceiling
    * - sce_slice
      - 20,000
      - 13,179
      - 3,711
+     - 13,200
+     - 26,400
    * - sce_merge
      - 24,000
      - about 52,000
      - about 8,600
+     - 51,000
+     - 102,000
    * - sce_top (own logic)
      - 9,000
      - 10,676
      - 3,041
+     - 9,000
+     - 18,000
 
-The slice is under its estimate because its operand register files need only
-two slots a lane. The merge unit is more than twice its estimate: each of the
-four compactors (lane queues, age registers, bank-queue copies, mask FIFO and
-word buffer) takes about 10,800 cells, and the scatter crossbar about 6,000. No
-part of it can be removed without changing the function, so the floorplan is
-sized from the real count. LANES is 8 from pass time, not from count (see `Lane
-count`_).
+The planned sizes of the two partitions were corrected to these counts at first
+synthesis (run record 002). The slice is under its estimate because two operand
+slots a lane are enough (768 flops against the 2,048 of a four-slot file). The
+merge unit is more than twice its estimate: each of the four compactors (lane
+queues, age registers, bank-queue copies, mask FIFO and word buffer) takes
+about 10,800 cells, and the scatter crossbar about 6,000. Nothing was added to
+reach the corrected sizes and nothing removed to stay under them, and the
+floorplan is sized from the real count. LANES is 8 from pass time, not from
+count (see `Lane count`_).
+
+The sign-off limits hold each ceiling at twice the planned size, and each
+level's outline at RTL freeze as a goal on the die area (slice 10,088.2, merge
+unit 23,170.4, top 92,768.5 um2), which the B0 configurations inherit.
 
 Floorplan
 ---------

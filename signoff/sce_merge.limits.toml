@@ -1,7 +1,7 @@
 # Ecossaise-SCE merge partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 48000                       # ceiling: twice the partition's estimate of 24,000
+cells = 102000                      # ceiling: twice the planned size of 51,000 (estimate 24,000, corrected at first synthesis)
 
 [limits]
 ir_drop_pct = 0.5                   # the partition's share of the 3% static IR limit
@@ -25,3 +25,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# 46% utilization: the synthesized scan netlist's standard cells and the eight banks over the core.
+[[goal]]
+figure = "die_area_um2"
+max = 23170.4

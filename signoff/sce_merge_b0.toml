@@ -111,7 +111,7 @@ files = ["tb/sce_merge_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
 
 # FROZEN A0 LAYOUT
-# The outline is kept, so A0's die and core goals hold for B0 as well.
+# The outline is kept: the locked die goal applies to B0 as it is, and the core is A0's.
 [frozen]
 start = "$build/sce_merge_b0/signoff/a0.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

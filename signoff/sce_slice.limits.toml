@@ -1,7 +1,7 @@
 # Ecossaise-SCE slice partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 40000                       # ceiling: twice the partition's estimate of 20,000
+cells = 26400                       # ceiling: twice the planned size of 13,200 at eight lanes (estimate 20,000, corrected at first synthesis)
 
 [limits]
 ir_drop_pct = 0.5                   # the partition's share of the 3% static IR limit
@@ -25,3 +25,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# 54% utilization: the synthesized scan netlist's standard cells and the eight banks over the core.
+[[goal]]
+figure = "die_area_um2"
+max = 10088.2

@@ -78,13 +78,10 @@ files = [
 ]
 plusargs = ["+test=sparse +case=issue +seed=21"]
 
-# OUTLINE AT RTL FREEZE
-# The floorplan sized the core at the specification's 54% utilization: 2,395.5 um2 of standard cells in
-# the synthesized scan netlist and 2,809.0 um2 of banks, on a 98.28 um square core and a 100.44 um die.
-[[goal]]
-figure = "die_area_um2"
-max = 10088.2
-
+# CORE AT RTL FREEZE
+# The locked limits hold the die at freeze (100.44 um square). The floorplan sized the core at the
+# specification's 54% utilization: 2,395.5 um2 of standard cells in the synthesized scan netlist and
+# 2,809.0 um2 of banks, on a 98.28 um square core.
 [[goal]]
 figure = "core_area_um2"
 max = 9659.0

@@ -72,3 +72,9 @@ max = 24
 figure = "project_pass_latency_cycles"
 value = "bench_project_cycles - 256"
 max = 24
+
+# DIE AT RTL FREEZE
+# The floorplan's die around the partitions, the selection SRAMs and the bands between them.
+[[goal]]
+figure = "die_area_um2"
+max = 92768.5

@@ -71,12 +71,8 @@ top = "sce_tb"
 files = ["$build/eco/b0/tb/sce_tb.sv"]
 plusargs = ["+test=sparse +case=age +seed=21 +cases=$build/eco/b0/tests/cases +revision=B0"]
 
-# DIE AT RTL FREEZE
-# As in A0.
-[[goal]]
-figure = "die_area_um2"
-max = 92768.5
-
+# CORE AT RTL FREEZE
+# As in A0; the locked limits hold the die.
 [[goal]]
 figure = "core_area_um2"
 max = 91426.9
