@@ -109,8 +109,20 @@ test:
 SIGNOFF_RUNS := $(foreach level,$(LEVELS),signoff-$(level))
 # The merge unit's RTL equivalence check alone takes about 42 GB; with the command's default share of
 # the cores the checks beside it took the rest of a 48 GB machine, and it was killed (run record 020).
-# Three cores leave fewer checks beside it.
+# Three cores leave fewer checks beside it, and the run starts only with 60 GB of memory and swap free:
+# the check's 42.2 GB peak (run record 030) and room for the two checks beside it. As root the make rule
+# adds the swap that is missing (SCE_ADD_SWAP=0 stops it), and otherwise it stops with a message.
 SIGNOFF_CORES_sce_merge := 3
+SIGNOFF_MEMORY_GB_sce_merge := 60
+SIGNOFF_SWAP_FILE ?= /var/cache/sce-signoff.swap
+
+# $(call signoff_run,CONFIGURATION,OPTIONS): one whole run, with the machine's memory sampled beside it.
+signoff_run = $(if $(SIGNOFF_MEMORY_GB_$(1)),flow/memory/ensure.sh $(SIGNOFF_MEMORY_GB_$(1)) $(SIGNOFF_SWAP_FILE) &&) \
+    mkdir -p $(BUILD_DIR)/signoff && \
+    { signoff run signoff/$(1).toml $(if $(SIGNOFF_CORES_$(1)),-j $(SIGNOFF_CORES_$(1))) --record $(SIGNOFF_FLAGS) $(2) \
+          --out $(BUILD_DIR)/signoff/$(1).full & run=$$!; \
+      flow/memory/watch.sh $$run $(BUILD_DIR)/signoff/$(1).memory & watch=$$!; \
+      wait $$run; status=$$?; wait $$watch; exit $$status; }
 SIGNOFF_OWN := routed-check-floorplan routed-scan-shift routed-reset-check flat-timing clock-report \
     $(foreach level,$(TOP_PARTITIONS),$(level)-equivalence-routed)
 SIGNOFF_SELFTESTS := check-floorplan-selftest scan-shift-selftest reset-check-selftest flat-timing-selftest \
@@ -120,24 +132,44 @@ SIGNOFF_ECO := eco-b0-merge eco-b0-scan-shift eco-b0-reset-check
 
 .PHONY: layout signoff $(SIGNOFF_RUNS)
 layout:
+	@echo "make layout: start at $$(date -u +%H:%M:%S)"
 	$(MAKE) --no-print-directory -j2 sce_slice-route sce_merge-route
 	$(MAKE) --no-print-directory sce_top-route
+	@echo "make layout: done at $$(date -u +%H:%M:%S)"
 
 $(SIGNOFF_RUNS): signoff-%:
-	signoff run signoff/$*.toml $(if $(SIGNOFF_CORES_$*),-j $(SIGNOFF_CORES_$*)) --record --out $(BUILD_DIR)/signoff/$*.full
+	$(call signoff_run,$*,)
 
-signoff: layout
+.PHONY: signoff-memory
+signoff-memory:
+	flow/memory/ensure.sh $(SIGNOFF_MEMORY_GB_sce_merge) $(SIGNOFF_SWAP_FILE)
+
+signoff: signoff-memory layout
 	@failed=; for step in $(SIGNOFF_RUNS) $(SIGNOFF_OWN) $(SIGNOFF_SELFTESTS) $(SIGNOFF_ECO); do \
-	    echo "make signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	    echo "make signoff: $$step at $$(date -u +%H:%M:%S)"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "make signoff: done at $$(date -u +%H:%M:%S)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED$$failed"; exit 1; fi; \
 	echo "make signoff: SIGNOFF PASS at every level, and every own check passed"
+
+# CLEAN RUNS
+# The sign-off as a release takes it: a fresh clone of the commit with a new empty build folder, so that
+# nothing built before is taken as built. The B0 part continues in the A0 part's clone and build folder
+# (CLEAN_RUN names it), because the B0 ECO starts from the routed A0 merge unit.
+.PHONY: signoff-clean signoff-b0-clean
+signoff-clean:
+	flow/clean_run.sh signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+signoff-b0-clean:
+	@test -n "$(CLEAN_RUN)" || { echo "signoff-b0-clean: name the A0 part's folder, CLEAN_RUN=..."; exit 1; }
+	flow/clean_run.sh --continue $(CLEAN_RUN) signoff-b0 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # B0 SIGN-OFF
 # Whole runs of the B0 merge unit and then of the B0 top, after make signoff-sce_slice. The top's levels
 # check reads both partitions' verdicts. The B0 merge unit's run needs as much memory as the A0 one.
 SIGNOFF_B0_RUNS := signoff-sce_merge_b0 signoff-sce_top_b0
 SIGNOFF_CORES_sce_merge_b0 := 3
+SIGNOFF_MEMORY_GB_sce_merge_b0 := $(SIGNOFF_MEMORY_GB_sce_merge)
 
 .PHONY: signoff-b0 $(SIGNOFF_B0_RUNS)
 signoff-sce_merge_b0: $(sce_merge_b0_DIR)/signoff/final.def $(sce_merge_b0_DIR)/signoff/a0.def \
@@ -145,13 +177,13 @@ signoff-sce_merge_b0: $(sce_merge_b0_DIR)/signoff/final.def $(sce_merge_b0_DIR)/
 signoff-sce_top_b0: $(ECO_B0_TOP_FILES) $(ECO_B0_DIR)/copy.done
 
 $(SIGNOFF_B0_RUNS): signoff-%:
-	signoff run signoff/$*.toml $(if $(SIGNOFF_CORES_$*),-j $(SIGNOFF_CORES_$*)) --record -D build=$(BUILD_DIR) \
-	    --out $(BUILD_DIR)/signoff/$*.full
+	$(call signoff_run,$*,-D build=$(BUILD_DIR))
 
-signoff-b0:
+signoff-b0: signoff-memory
 	@failed=; for step in $(SIGNOFF_B0_RUNS) eco-b0-scan-shift eco-b0-reset-check flat-timing-b0; do \
-	    echo "make signoff-b0: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	    echo "make signoff-b0: $$step at $$(date -u +%H:%M:%S)"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "make signoff-b0: done at $$(date -u +%H:%M:%S)"; \
 	if [ -n "$$failed" ]; then echo "make signoff-b0: FAILED$$failed"; exit 1; fi; \
 	echo "make signoff-b0: SIGNOFF PASS on the B0 merge unit and top, and its scan, reset and flat timing checks passed"
 
