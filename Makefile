@@ -110,7 +110,7 @@ SIGNOFF_RUNS := $(foreach level,$(LEVELS),signoff-$(level))
 # The merge unit's RTL equivalence check alone takes about 42 GB; with the command's default share of
 # the cores the checks beside it took the rest of a 48 GB machine, and it was killed (run record 020).
 # Three cores leave fewer checks beside it, and the run starts only with 60 GB of memory and swap free:
-# the check's 42.2 GB peak (run record 030) and room for the two checks beside it. As root the make rule
+# the check's 41.8 GB peak alone (run record 030) and room for the two checks beside it. As root the make rule
 # adds the swap that is missing (SCE_ADD_SWAP=0 stops it), and otherwise it stops with a message.
 SIGNOFF_CORES_sce_merge := 3
 SIGNOFF_MEMORY_GB_sce_merge := 60
