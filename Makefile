@@ -201,7 +201,13 @@ $(FIGURES)/%_route.png: $(BUILD_DIR)/%/signoff/final.def flow/pictures/route.tcl
 	@test -s $@ || (tail -20 $(BUILD_DIR)/$*/signoff/picture.log; exit 1)
 
 .PHONY: route-figures
-route-figures: $(foreach level,$(LEVELS),$(FIGURES)/$(level)_route.png)
+route-figures: $(foreach level,$(LEVELS),$(FIGURES)/$(level)_route.png) $(FIGURES)/sce_top_chip.png
+
+# The whole chip from the top's GDS with every partition's layout merged in.
+$(FIGURES)/sce_top_chip.png: $(BUILD_DIR)/sce_top/signoff/final.gds flow/pictures/chip.py
+	@mkdir -p $(@D) && rm -f $@
+	GDS=$< IMAGE=$@ WIDTH=900 $${PYTHON_EXE:-python3} flow/pictures/chip.py
+	@test -s $@
 
 # CELL COUNTS
 # Each level at synthesis, after placement and as routed, then the chip (four slices, a merge unit and the
