@@ -252,17 +252,21 @@ partition (design review, R10), counted from the M9 straps down. The block
 uses the whole 3% and leaves none of it to the chip, so the chip's own drop
 down to the M9 straps must be budgeted apart from it.
 
-=====================  =====  =========  ================  =================================
-level                  share  at 0.70 V  early, VDD / VSS  sign-off
-=====================  =====  =========  ================  =================================
-sce_top grid           2.5%   17.5 mV    0.93% / 0.78%     to be filled from the release run
-sce_slice              0.5%   3.5 mV     0.44% / 0.46%     to be filled from the release run
-sce_merge              0.5%   3.5 mV     0.45% / 0.45%     to be filled from the release run
-block, M9 to any cell  3%     21 mV      none              to be filled from the release run
-=====================  =====  =========  ================  =================================
+=====================  =====  =========  ================  =====================
+level                  share  at 0.70 V  early, VDD / VSS  sign-off, VDD / VSS
+=====================  =====  =========  ================  =====================
+sce_top grid           2.5%   17.5 mV    0.93% / 0.78%     1.01% / 0.99%
+sce_slice              0.5%   3.5 mV     0.44% / 0.46%     0.073% / 0.077%
+sce_merge              0.5%   3.5 mV     0.45% / 0.45%     0.125% / 0.131%
+block, M9 to any cell  3%     21 mV      none              1.14% / 1.12%
+=====================  =====  =========  ================  =====================
 
 The early figures are static drops on the first floorplans at TT, the top's from
-run record 005 and the partitions' from run record 012.
+run record 005 and the partitions' from run record 012. The sign-off figures
+are the ir checks of the A0 whole runs (run record 027), at each run's
+estimated power, and the block's row adds the top's drop to the merge unit's.
+The B0 merge unit gives 0.110% / 0.131% and the B0 top the same as A0 (run
+record 029).
 
 The top's whole run estimates 207.63 mW for the whole block, counting each
 slice at 34.83 mW and the merge unit at 46.58 mW (46.65 mW in B0) from their own
