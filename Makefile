@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 .PHONY: all test ci ci-function ci-layout cases model-check designs function early place mutant-proofs
 

@@ -60,3 +60,17 @@ plusargs = ["+test=sparse +case=issue +seed=21"]
 [[goal]]
 figure = "core_area_um2"
 max = 91426.9
+
+# HAND-OFF VIEWS
+# The top's abstract and its slow and fast models in both modes, as make handoff writes them.
+[[rebuilt]]
+committed = "views/a0/sce_top.lef"
+built = "$build/handoff/a0/sce_top.lef"
+
+[[rebuilt]]
+committed = "views/a0/sce_top_*_slow.lib"
+built = "$build/handoff/a0/sce_top_*_slow.lib"
+
+[[rebuilt]]
+committed = "views/a0/sce_top_*_fast.lib"
+built = "$build/handoff/a0/sce_top_*_fast.lib"

@@ -76,3 +76,17 @@ plusargs = ["+test=sparse +case=age +seed=21 +cases=$build/eco/b0/tests/cases +r
 [[goal]]
 figure = "core_area_um2"
 max = 91426.9
+
+# HAND-OFF VIEWS
+# As in A0, from the B0 top; its abstract is the A0 top's, since only the merge unit changed.
+[[rebuilt]]
+committed = "views/b0/sce_top.lef"
+built = "$build/handoff/b0/sce_top.lef"
+
+[[rebuilt]]
+committed = "views/b0/sce_top_*_slow.lib"
+built = "$build/handoff/b0/sce_top_*_slow.lib"
+
+[[rebuilt]]
+committed = "views/b0/sce_top_*_fast.lib"
+built = "$build/handoff/b0/sce_top_*_fast.lib"
