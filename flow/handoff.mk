@@ -118,3 +118,60 @@ handoff-views: handoff
 	for revision in $(HANDOFF_REVISIONS); do \
 	    mkdir -p views/$$revision && for view in $(HANDOFF_VIEWS); do cp $(HANDOFF_DIR)/$$revision/$$view views/$$revision/ || exit 1; done; \
 	done
+
+# MODEL AGAINST FLAT TIMING
+# Each port's setup and hold, and its clock-to-output times, from the model and from flat timing of the
+# same netlists and parasitics with the same SDC. The tolerance is derived in doc/handoff-tolerance.txt.
+# The model's delay arcs carry no OCV derate, so they are compared derated as the SDC derates a cell.
+HANDOFF_COMPARE_CORNERS := slow fast
+HANDOFF_LATE_DERATE := $(shell sed -n 's/^set_timing_derate -late -cell_delay \([0-9.]*\)$$/\1/p' constraints/sce_top.sdc)
+HANDOFF_EARLY_DERATE := $(shell sed -n 's/^set_timing_derate -early -cell_delay \([0-9.]*\)$$/\1/p' constraints/sce_top.sdc)
+HANDOFF_TOLERANCE := --percent 1 --floor 0.5 --residual 1.5
+handoff_compare = python3 flow/checks/handoff_compare.py --liberty $(1) --ports $(2) --label "$(3)" \
+    --late-derate "$(HANDOFF_LATE_DERATE)" --early-derate "$(HANDOFF_EARLY_DERATE)" $(HANDOFF_TOLERANCE)
+
+define handoff_ports
+$(HANDOFF_DIR)/$(1)/work/ports_$(2)_$(3).txt: $(HANDOFF_$(1)_INPUTS) $(HANDOFF_DIR)/$(1)/work/sce_top_$(2)_model.sdc \
+    flow/handoff/port_timing.tcl $(HANDOFF_SCRIPTS)
+	@mkdir -p $$(@D)
+	$(call handoff_inputs,$(1),spef) LIBERTY="$(HANDOFF_LIBERTY_$(3))" SDC=$(HANDOFF_DIR)/$(1)/work/sce_top_$(2)_model.sdc \
+	SIGNOFF_MODE=$(2) $(PNR_RUN) flow/handoff/port_timing.tcl > $$(@:.txt=.log) 2>&1 || \
+	    (grep '^handoff:' $$(@:.txt=.log); tail -20 $$(@:.txt=.log); exit 1)
+	grep -E '^(port|handoff):' $$(@:.txt=.log) > $$@
+
+$(HANDOFF_DIR)/$(1)/work/compare_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/sce_top_$(2)_$(3).lib $(HANDOFF_DIR)/$(1)/work/ports_$(2)_$(3).txt \
+    flow/checks/handoff_compare.py
+	$(call handoff_compare,$$<,$$(word 2,$$^),$(1) $(2) $(3)) > $$@.log || (cat $$@.log; exit 1)
+	mv $$@.log $$@
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COMPARE_CORNERS),\
+    $(eval $(call handoff_ports,$(revision),$(mode),$(corner))))))
+
+HANDOFF_COMPARISONS := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_DIR)/$(revision)/work/compare_$(mode)_$(corner).txt)))
+
+.PHONY: handoff-compare handoff-compare-selftest
+handoff-compare: $(HANDOFF_COMPARISONS)
+	@grep -h -E 'handoff compare: .* (figures|PASS|FAIL)' $^
+
+# A model written without any parasitics must fail against flat timing, on its figures.
+HANDOFF_SELFTEST_DIR := $(HANDOFF_DIR)/selftest
+
+handoff-compare-selftest: $(HANDOFF_a0_INPUTS) $(HANDOFF_DIR)/a0/work/sce_top_func_model.sdc $(HANDOFF_DIR)/a0/work/ports_func_slow.txt \
+    flow/handoff/timing_model.tcl $(HANDOFF_SCRIPTS) flow/checks/handoff_compare.py
+	@mkdir -p $(HANDOFF_SELFTEST_DIR)
+	$(call handoff_inputs,a0,) LIBERTY="$(HANDOFF_LIBERTY_slow)" SDC=$(HANDOFF_DIR)/a0/work/sce_top_func_model.sdc \
+	SIGNOFF_MODE=func LIBRARY=sce_top_func_slow OUT=$(HANDOFF_SELFTEST_DIR)/sce_top_func_slow.lib \
+	$(PNR_RUN) flow/handoff/timing_model.tcl > $(HANDOFF_SELFTEST_DIR)/model.log 2>&1 || \
+	    (tail -20 $(HANDOFF_SELFTEST_DIR)/model.log; exit 1)
+	@grep -q '^handoff: no parasitics read' $(HANDOFF_SELFTEST_DIR)/model.log || \
+	    (echo "handoff compare self-test: the model read parasitics"; exit 1)
+	@if $(call handoff_compare,$(HANDOFF_SELFTEST_DIR)/sce_top_func_slow.lib,$(HANDOFF_DIR)/a0/work/ports_func_slow.txt,selftest) \
+	    > $(HANDOFF_SELFTEST_DIR)/compare.log; then \
+	    cat $(HANDOFF_SELFTEST_DIR)/compare.log; echo "handoff compare self-test: a model without parasitics passed"; exit 1; \
+	fi
+	@grep -E 'selftest (ports|FAIL)' $(HANDOFF_SELFTEST_DIR)/compare.log
+	@grep -q 'selftest fault .* beyond ' $(HANDOFF_SELFTEST_DIR)/compare.log || \
+	    (cat $(HANDOFF_SELFTEST_DIR)/compare.log; echo "handoff compare self-test: failed, but not on a figure"; exit 1)
+	@echo "handoff compare self-test: the model without parasitics was refused as it should be"
