@@ -143,11 +143,11 @@ eco-b0-reset-check: $(sce_merge_b0_DIR)/routed/sce_merge.v $(CELL_MODELS) tests/
 
 # FROZEN LAYOUT AND EQUIVALENCE
 # The sign-off command compares the B0 layout with the A0 one and its netlist with the B0 synthesis, and
-# adds up the cells added and moved.
+# adds up the cells added and moved. The placement check gives the die area of the locked goal.
 .PHONY: eco-b0-check
 SIGNOFF_CORES ?= 4
 eco-b0-check: $(sce_merge_b0_DIR)/signoff/final.def $(sce_merge_b0_DIR)/signoff/a0.def $(sce_merge_b0_DIR)/synth/sce_merge.v
-	signoff run signoff/sce_merge_b0.toml --only frozen,equiv,goals -j $(SIGNOFF_CORES) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/sce_merge_b0.eco
+	signoff run signoff/sce_merge_b0.toml --only frozen,equiv,placement,goals -j $(SIGNOFF_CORES) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/sce_merge_b0.eco
 
 # The routed B0 netlist against the B0 RTL, with the B0 synthesis as hints. The reference is refused while
 # the findings name an x, and sce_merge itself gives one ('x Index in sce_merge'), in A0 as in B0.
