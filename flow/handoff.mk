@@ -59,10 +59,13 @@ $(HANDOFF_DIR)/$(1)/sce_top.gds: $(HANDOFF_$(1)_GDS_RULE)
 	@mkdir -p $$(@D)
 	cp $(HANDOFF_$(1)_GDS) $$@
 
-$(HANDOFF_DIR)/$(1)/sce_top.lef: $(HANDOFF_TOP_ODB) flow/handoff/abstract.tcl
+# The monitor keep-out is opened up to M5 in the abstract, once the shapes show nothing of the top there.
+$(HANDOFF_DIR)/$(1)/sce_top.lef: $(HANDOFF_TOP_ODB) flow/handoff/abstract.tcl flow/handoff/keepout.py flow/sce_top/sizes.tcl
 	@mkdir -p $$(@D)/work
-	ODB=$$< OUT=$$(@D)/work/sce_top.lef $(PNR_RUN) flow/handoff/abstract.tcl > $$(@D)/work/sce_top_lef.log 2>&1 || \
-	    (tail -20 $$(@D)/work/sce_top_lef.log; exit 1)
+	ODB=$$< OUT=$$(@D)/work/sce_top_full.lef SHAPES=$$(@D)/work/sce_top_shapes.lef $(PNR_RUN) flow/handoff/abstract.tcl \
+	    > $$(@D)/work/sce_top_lef.log 2>&1 || (tail -20 $$(@D)/work/sce_top_lef.log; exit 1)
+	flow/handoff/keepout.py $$(@D)/work/sce_top_full.lef $$(@D)/work/sce_top_shapes.lef \
+	    $$$$(sed -n 's/^handoff: keep-out from //p' $$(@D)/work/sce_top_lef.log) $$(@D)/work/sce_top.lef
 	$$(call handoff_header,$(HANDOFF_LEF_LINE),^#,$$(@D)/work/sce_top.lef,$$@)
 
 # NETLISTS AND PARASITICS
