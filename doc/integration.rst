@@ -287,7 +287,10 @@ In the routed layout no supply shape on M1 to M5 and no signal wire on any layer
 lies inside the keep-out. Above it run the top's M6 straps (horizontal, 5.4 um
 pitch), its M7 straps (vertical, 10.8 um pitch) and the M8 and M9 mesh, so VDD
 and VSS can be reached there from M6 up. The whole of M1 to M5 is free for the
-monitor, and so are the M6 and M7 tracks between the straps. The north edge and
+monitor, and so are the M6 and M7 tracks between the straps. The abstract LEF
+blocks every layer over the whole die but leaves the keep-out open up to M5
+(front-end layers included), once ``make handoff`` has checked that no shape of
+the top lies there. The north edge and
 the east edge above the egress band carry no pin, so the monitor's wires can
 leave across either edge of the keep-out.
 
@@ -334,9 +337,45 @@ therefore an estimate.
 Abstract against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A script compares the slow and fast Liberty with flat timing of every level's
-routed netlist and parasitics at each port, at SS and FF. The tolerance and its
-derivation are to be filled from the release run.
+make handoff-compare holds each port figure of the top's timing model to flat
+timing of the same routed netlists and parasitics, read with the same SDC copy
+(no driving cell, propagated clocks, no source latency). At each top port it
+compares setup and hold for data rising and falling, and the late and early
+clock-to-output times for both edges. A figure may differ by max(1% of the flat
+figure, 0.5 ps) + 1.5 ps.
+
+The setup and hold constraints come out of the same timing graph as flat timing,
+with the OCV derates in them. The model's tables are read at zero clock and data
+slew, which is what the flat session sees with no driving cell, so only the
+writer's rounding to 0.01 ps is left. We measured at most 0.006 ps over 2,284
+figures a session, in A0 and B0, func and shift, at SS and FF.
+
+The clock-to-output arcs carry no OCV derate in the model, because the timer
+derates them at the top as cell arcs. They are compared after multiplying by the
+SDC's cell derate (1.05 late, 0.95 early). The model also tabulates the last
+stage over a lumped output load at 0.22, 5.76, 46.08 and 92.16 fF, and the timer
+interpolates linearly between these points. We checked the interpolation part on
+the RVT BUFx2, the most common output buffer of the top. Between 5.76 and 46.08
+fF its SS delay differs from the chord by about 0.1 ps at the 10 fF of the
+tester and the sideband, and by about the same at the 5 fF of the DMA engine.
+Flat timing reduces the extracted wire of the port net behind its driver at the
+exact load, and we did not separate that part further. The measured difference
+is at most +0.93 ps late and -0.63 ps early at SS, and +0.62 and -0.33 ps at FF.
+In every case the model is the more pessimistic of the two (later for late,
+earlier for early). The 1.5 ps term covers these figures with about 60% margin
+for other drivers after a layout change.
+
+The committed views pass the sign-off command's rebuilt check while a rebuild
+stays within 1% or 0.5 ps of them. A model that this check accepts as equal must
+also pass the comparison, so the tolerance includes max(1%, 0.5 ps) on top of
+the residual. That is about 7 ps at SS for a 700 ps clock-to-output time, and 2
+ps for a setup or hold figure near zero.
+
+A model that is written without parasitics (make handoff-compare-selftest) is up
+to 263 ps early at the outputs and fails on every one of its 2,284 figures.
+
+The model's output arcs carry no OCV derate, so a chip that times with the
+model must apply the SDC's 5% cell derate to them, as the comparison does.
 
 A0 and B0
 ---------
