@@ -48,9 +48,11 @@ IR rest on estimated activity, so those are estimates.
 
 Both revisions are signed off at those commits, with the project's own scan
 shift, four-state reset, flat timing, floorplan and routed equivalence checks
-passing beside them. `signoff/pending` is empty. Release 1.0, from one commit
-under the command's release bars with the top's hand-off views checked, has
-not been run yet. Short excerpts of the sign-off reports are in
+passing beside them. `signoff/pending` is empty. The top's hand-off views of
+both revisions are built by `make handoff` and committed in `views/`, and the
+command's rebuilt check passes on them, but only in `--only` runs so far.
+Release 1.0, from one commit under the command's release bars, has not been
+run, so 1.0 is not released (run record 031 gives the time plan). Short excerpts of the sign-off reports are in
 `signoff/reports/`, and the run history is in `runs/`.
 
 ## Open
@@ -76,6 +78,15 @@ not been run yet. Short excerpts of the sign-off reports are in
   is mostly buffers from the timing repair during placement (16,011 more than
   synthesis, 6,749 of them in the top's own logic). The routed chip has
   153,686, with the clock trees and the hold and slew repairs.
+- A sign-off from a clean checkout (run record 031) rebuilt every layout and
+  passed the slice, but its merge unit run was refused by the memory guard
+  with CI beside it, so a clean-build merge run is still to be shown.
+- scan_en is held by case analysis in both modes, so a capture with scan_en
+  switching at speed is not timed.
+- The hand-off SDC copies still source the sign-off command's SDC helper, so
+  they do not stand alone. The top's abstract has not been through the
+  command's macro check, and its typical models were not compared with flat
+  timing.
 - The merge unit's assertions arm on any reset pulse. This has not been seen to
   fail, and it was left under the freeze.
 - Eleven surviving mutants stand on the project's own proofs
@@ -100,6 +111,7 @@ first (`ln -s /var/cache/sce-build build`).
 | `make signoff-b0` | the whole runs of the B0 merge unit and the B0 top, and B0's scan shift, reset and flat timing checks |
 | `make signoff-clean`, `make signoff-b0-clean CLEAN_RUN=...` | the same in a fresh clone of HEAD with a new empty build folder, the B0 part in the A0 part's folder |
 | `make handoff` | the top's views for A0 and B0 (`doc/integration.rst`) |
+| `make handoff-compare`, `make handoff-compare-selftest` | the top's models against flat timing at every port, and the same on a model without parasitics, which must fail |
 | `make cell-counts` | `runs/cell_counts.csv` |
 | `make route-figures` | the pictures in `doc/figures/` |
 
