@@ -624,17 +624,6 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 029-b0-whole-runs-with-new-benches
-   * - lock, size, placement and goals of all five configurations, new locked limits
-     - all
-     - sign-off (partial)
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - merge 50,368 of 102,000 planned
-     - 031-release-preparation
    * - merge unit's rtl check alone, memory sampled (41.8 GB peak)
      - sce_merge
      - sign-off rtl
@@ -646,3 +635,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - -
      - 030-merge-rtl-check-memory
+   * - lock, size, placement and goals of all five configurations, new locked limits
+     - all
+     - sign-off (partial)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - merge 50,368 of 102,000 planned
+     - 031-release-preparation
