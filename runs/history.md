@@ -163,3 +163,7 @@ the placed slice with its self-test.
 an empty HOME (commit 7943620), and passed. At commit 7616488 it passed in
 16 min 13 s, with a `make signoff` beside it on the machine. At commit d79f15b,
 with the new benches, it passed in 12 min 30 s, with mutant proofs of other
+
+From a new empty build folder for every run (`.ci/run` since commit cdc819b),
+`make test` passed at commit bee10d1 in 15 min 12 s, with a sign-off rehearsal
+beside it, and at commit 1f6cbdb, with the hand-off, in 12 min 35 s.
