@@ -125,9 +125,9 @@ signoff_run = $(if $(SIGNOFF_MEMORY_GB_$(1)),flow/memory/ensure.sh $(SIGNOFF_MEM
       flow/memory/watch.sh $$run $(BUILD_DIR)/signoff/$(1).memory & watch=$$!; \
       wait $$run; status=$$?; wait $$watch; exit $$status; }
 SIGNOFF_OWN := routed-check-floorplan routed-scan-shift routed-reset-check flat-timing clock-report \
-    $(foreach level,$(TOP_PARTITIONS),$(level)-equivalence-routed)
+    $(foreach level,$(TOP_PARTITIONS),$(level)-equivalence-routed) handoff-compare-a0
 SIGNOFF_SELFTESTS := check-floorplan-selftest scan-shift-selftest reset-check-selftest flat-timing-selftest \
-    equivalence-routed-selftest
+    equivalence-routed-selftest handoff-compare-selftest
 # The B0 ECO on the routed A0 merge unit, with the command's frozen, equiv and goals checks on it.
 SIGNOFF_ECO := eco-b0-merge eco-b0-scan-shift eco-b0-reset-check
 
@@ -140,6 +140,9 @@ layout:
 
 $(SIGNOFF_RUNS): signoff-%:
 	$(call signoff_run,$*,)
+
+# The top's whole runs hold the committed hand-off views to the ones just built ([[rebuilt]]).
+signoff-sce_top: handoff-a0
 
 .PHONY: signoff-memory
 signoff-memory:
@@ -175,13 +178,13 @@ SIGNOFF_MEMORY_GB_sce_merge_b0 := $(SIGNOFF_MEMORY_GB_sce_merge)
 .PHONY: signoff-b0 $(SIGNOFF_B0_RUNS)
 signoff-sce_merge_b0: $(sce_merge_b0_DIR)/signoff/final.def $(sce_merge_b0_DIR)/signoff/a0.def \
     $(sce_merge_b0_DIR)/synth/sce_merge.v $(ECO_B0_DIR)/copy.done
-signoff-sce_top_b0: $(ECO_B0_TOP_FILES) $(ECO_B0_DIR)/copy.done
+signoff-sce_top_b0: $(ECO_B0_TOP_FILES) $(ECO_B0_DIR)/copy.done handoff-b0
 
 $(SIGNOFF_B0_RUNS): signoff-%:
 	$(call signoff_run,$*,-D build=$(BUILD_DIR))
 
 signoff-b0: signoff-memory
-	@failed=; for step in $(SIGNOFF_B0_RUNS) eco-b0-scan-shift eco-b0-reset-check flat-timing-b0; do \
+	@failed=; for step in $(SIGNOFF_B0_RUNS) eco-b0-scan-shift eco-b0-reset-check flat-timing-b0 handoff-compare-b0; do \
 	    echo "make signoff-b0: $$step at $$(date -u +%H:%M:%S)"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "make signoff-b0: done at $$(date -u +%H:%M:%S)"; \

@@ -124,7 +124,8 @@ handoff-views: handoff
 
 # MODEL AGAINST FLAT TIMING
 # Each port's setup and hold, and its clock-to-output times, from the model and from flat timing of the
-# same netlists and parasitics with the same SDC. The tolerance is derived in doc/handoff-tolerance.txt.
+# same netlists and parasitics with the same SDC. The tolerance is derived in the integration notes,
+# section "Abstract against flat timing".
 # The model's delay arcs carry no OCV derate, so they are compared derated as the SDC derates a cell.
 HANDOFF_COMPARE_CORNERS := slow fast
 HANDOFF_LATE_DERATE := $(shell sed -n 's/^set_timing_derate -late -cell_delay \([0-9.]*\)$$/\1/p' constraints/sce_top.sdc)
@@ -154,8 +155,14 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(foreac
 HANDOFF_COMPARISONS := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),\
     $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_DIR)/$(revision)/work/compare_$(mode)_$(corner).txt)))
 
-.PHONY: handoff-compare handoff-compare-selftest
+.PHONY: handoff-compare handoff-compare-a0 handoff-compare-b0 handoff-compare-selftest
 handoff-compare: $(HANDOFF_COMPARISONS)
+	@grep -h -E 'handoff compare: .* (figures|PASS|FAIL)' $^
+
+handoff-compare-a0: $(filter $(HANDOFF_DIR)/a0/%,$(HANDOFF_COMPARISONS))
+	@grep -h -E 'handoff compare: .* (figures|PASS|FAIL)' $^
+
+handoff-compare-b0: $(filter $(HANDOFF_DIR)/b0/%,$(HANDOFF_COMPARISONS))
 	@grep -h -E 'handoff compare: .* (figures|PASS|FAIL)' $^
 
 # A model written without any parasitics must fail against flat timing, on its figures.
