@@ -117,10 +117,14 @@ SIGNOFF_CORES_sce_merge := 3
 SIGNOFF_MEMORY_GB_sce_merge := 60
 SIGNOFF_SWAP_FILE ?= /var/cache/sce-signoff.swap
 
+# A release run compares its figures with the committed runs/signoff.csv, and the command refuses to
+# write that record in the same run, so --release leaves --record out.
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
+
 # $(call signoff_run,CONFIGURATION,OPTIONS): one whole run, with the machine's memory sampled beside it.
 signoff_run = $(if $(SIGNOFF_MEMORY_GB_$(1)),flow/memory/ensure.sh $(SIGNOFF_MEMORY_GB_$(1)) $(SIGNOFF_SWAP_FILE) &&) \
     mkdir -p $(BUILD_DIR)/signoff && \
-    { signoff run signoff/$(1).toml $(if $(SIGNOFF_CORES_$(1)),-j $(SIGNOFF_CORES_$(1))) --record $(SIGNOFF_FLAGS) $(2) \
+    { signoff run signoff/$(1).toml $(if $(SIGNOFF_CORES_$(1)),-j $(SIGNOFF_CORES_$(1))) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) $(2) \
           --out $(BUILD_DIR)/signoff/$(1).full & run=$$!; \
       flow/memory/watch.sh $$run $(BUILD_DIR)/signoff/$(1).memory & watch=$$!; \
       wait $$run; status=$$?; wait $$watch; exit $$status; }
