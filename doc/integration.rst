@@ -308,13 +308,22 @@ sce_top.gds                  the routed top with the partitions' GDS merged in
 sce_top.lef                  outline, pins by layer, obstructions, supply pins on M9
 sce_top_<mode>_<corner>.lib  timing abstract, mode func or shift, corner slow, typical or fast
 netlists and SPEF            routed netlist and extracted parasitics of every level
-SDC                          the top's constraints, one file for each mode
+sdc/sce_top_<mode>_<corner>  the top's constraints, one file for each mode and corner
 ===========================  ================================================================
 
 Each Liberty is written in a session of its own for one corner, flat from every
 level's routed netlist and SPEF, with that mode's SDC less its
 ``set_driving_cell`` line, because the model would otherwise count the clock
 port's driver into every arc.
+
+The port budgets count from the clock's arrival at one register of the routed
+top, the one nearest the tree's mean arrival. In our own runs the sign-off
+command's SDC helper chooses that register anew in each session, and each
+corner chooses a different one (slow: a merge unit word buffer flop, fast: a
+slice 2 lane flop, typical: a slice 3 lane flop). The hand-off SDC therefore
+comes in one file for each mode and corner. Each file names, with
+``-reference_pin``, the register that the model's session chose, so it can be
+read without the helper. Flat timing in the comparison below reads these files.
 
 =======  =====  =======  ===========
 corner   cells  voltage  temperature
@@ -338,8 +347,9 @@ Abstract against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 make handoff-compare holds each port figure of the top's timing model to flat
-timing of the same routed netlists and parasitics, read with the same SDC copy
-(no driving cell, propagated clocks, no source latency). At each top port it
+timing of the same routed netlists and parasitics, read with the hand-off SDC of
+that mode and corner less its driving cell (propagated clocks, no source
+latency). At each top port it
 compares setup and hold for data rising and falling, and the late and early
 clock-to-output times for both edges. A figure may differ by max(1% of the flat
 figure, 0.5 ps) + 1.5 ps.
@@ -361,6 +371,7 @@ tester and the sideband, and by about the same at the 5 fF of the DMA engine.
 Flat timing reduces the extracted wire of the port net behind its driver at the
 exact load, and we did not separate that part further. The measured difference
 is at most +0.93 ps late and -0.63 ps early at SS, and +0.62 and -0.33 ps at FF.
+The typical models, compared the same way, differ by at most +0.68 ps.
 In every case the model is the more pessimistic of the two (later for late,
 earlier for early). The 1.5 ps term covers these figures with about 60% margin
 for other drivers after a layout change.

@@ -73,21 +73,18 @@ $(foreach level,sce_top sce_slice,$(call handoff_copy,$(1),$(level),$($(level)_R
 $(call handoff_copy,$(1),sce_merge,$(HANDOFF_$(1)_MERGE))
 
 # CONSTRAINTS
-# One copy a mode, with the mode fixed in it. The models read a copy without the driving cell.
-$(HANDOFF_DIR)/$(1)/sdc/sce_top_%.sdc: constraints/sce_top.sdc
+# The models read a copy a mode, with the mode fixed in it and without the driving cell.
+$(HANDOFF_DIR)/$(1)/work/sce_top_%_model.sdc: constraints/sce_top.sdc
 	@mkdir -p $$(@D)
-	sed 's/^set mode func$$$$/set mode $$*/' $$< > $$@
+	sed -e 's/^set mode func$$$$/set mode $$*/' -e '/^\s*set_driving_cell\b/d' $$< > $$@
 	@grep -q -x 'set mode $$*' $$@ || (echo "handoff: no mode line in $$@"; exit 1)
-
-$(HANDOFF_DIR)/$(1)/work/sce_top_%_model.sdc: $(HANDOFF_DIR)/$(1)/sdc/sce_top_%.sdc
-	@mkdir -p $$(@D)
-	sed '/^\s*set_driving_cell\b/d' $$< > $$@
 	@if grep -n 'set_driving_cell' $$@; then echo "handoff: a driving cell is left in $$@"; exit 1; fi
 
 HANDOFF_$(1)_FILES := $(HANDOFF_DIR)/$(1)/sce_top.gds $(HANDOFF_DIR)/$(1)/sce_top.lef \
     $(foreach level,sce_top sce_slice sce_merge,$(HANDOFF_DIR)/$(1)/netlist/$(level).v $(HANDOFF_DIR)/$(1)/spef/$(level).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/sdc/sce_top_$(mode).sdc \
-        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/sce_top_$(mode)_$(corner).lib))
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+        $(HANDOFF_DIR)/$(1)/sdc/sce_top_$(mode)_$(corner).sdc $(HANDOFF_DIR)/$(1)/sce_top_$(mode)_$(corner).lib))
+
 endef
 
 # TIMING MODEL
@@ -102,6 +99,14 @@ $(HANDOFF_DIR)/$(1)/sce_top_$(2)_$(3).lib: $(HANDOFF_$(1)_INPUTS) $(HANDOFF_DIR)
 	$(PNR_RUN) flow/handoff/timing_model.tcl > $$(@D)/work/sce_top_$(2)_$(3).log 2>&1 || \
 	    (grep '^handoff:' $$(@D)/work/sce_top_$(2)_$(3).log; tail -20 $$(@D)/work/sce_top_$(2)_$(3).log; exit 1)
 	$$(call handoff_header,$(HANDOFF_LIB_LINE),^/\*.*\*/$$$$,$$(@D)/work/sce_top_$(2)_$(3).lib,$$@)
+
+# The port budgets count from the register whose clock arrival is nearest the tree's mean. The sign-off
+# command's SDC helper chooses it in each session, and the corners choose different registers, so the
+# hand-off SDC is one a mode and corner and names the register that the model's session chose.
+$(HANDOFF_DIR)/$(1)/sdc/sce_top_$(2)_$(3).sdc: constraints/sce_top.sdc $(HANDOFF_DIR)/$(1)/sce_top_$(2)_$(3).lib \
+    flow/handoff/standalone_sdc.py
+	@mkdir -p $$(@D)
+	flow/handoff/standalone_sdc.py $$< $(2) $(3) $(HANDOFF_DIR)/$(1)/work/sce_top_$(2)_$(3).log $$@
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
@@ -127,7 +132,7 @@ handoff-views: handoff
 # same netlists and parasitics with the same SDC. The tolerance is derived in the integration notes,
 # section "Abstract against flat timing".
 # The model's delay arcs carry no OCV derate, so they are compared derated as the SDC derates a cell.
-HANDOFF_COMPARE_CORNERS := slow fast
+HANDOFF_COMPARE_CORNERS := slow fast typical
 HANDOFF_LATE_DERATE := $(shell sed -n 's/^set_timing_derate -late -cell_delay \([0-9.]*\)$$/\1/p' constraints/sce_top.sdc)
 HANDOFF_EARLY_DERATE := $(shell sed -n 's/^set_timing_derate -early -cell_delay \([0-9.]*\)$$/\1/p' constraints/sce_top.sdc)
 HANDOFF_TOLERANCE := --percent 1 --floor 0.5 --residual 1.5
@@ -135,10 +140,15 @@ handoff_compare = python3 flow/checks/handoff_compare.py --liberty $(1) --ports 
     --late-derate "$(HANDOFF_LATE_DERATE)" --early-derate "$(HANDOFF_EARLY_DERATE)" $(HANDOFF_TOLERANCE)
 
 define handoff_ports
-$(HANDOFF_DIR)/$(1)/work/ports_$(2)_$(3).txt: $(HANDOFF_$(1)_INPUTS) $(HANDOFF_DIR)/$(1)/work/sce_top_$(2)_model.sdc \
+# Flat timing reads the hand-off SDC, less its driving cell, so that it is seen to stand without the helper.
+$(HANDOFF_DIR)/$(1)/work/sce_top_$(2)_$(3)_ports.sdc: $(HANDOFF_DIR)/$(1)/sdc/sce_top_$(2)_$(3).sdc
+	sed '/^\s*set_driving_cell\b/d' $$< > $$@
+	@if grep -n 'set_driving_cell' $$@; then echo "handoff: a driving cell is left in $$@"; exit 1; fi
+
+$(HANDOFF_DIR)/$(1)/work/ports_$(2)_$(3).txt: $(HANDOFF_$(1)_INPUTS) $(HANDOFF_DIR)/$(1)/work/sce_top_$(2)_$(3)_ports.sdc \
     flow/handoff/port_timing.tcl $(HANDOFF_SCRIPTS)
 	@mkdir -p $$(@D)
-	$(call handoff_inputs,$(1),spef) LIBERTY="$(HANDOFF_LIBERTY_$(3))" SDC=$(HANDOFF_DIR)/$(1)/work/sce_top_$(2)_model.sdc \
+	$(call handoff_inputs,$(1),spef) LIBERTY="$(HANDOFF_LIBERTY_$(3))" SDC=$(HANDOFF_DIR)/$(1)/work/sce_top_$(2)_$(3)_ports.sdc \
 	SIGNOFF_MODE=$(2) $(PNR_RUN) flow/handoff/port_timing.tcl > $$(@:.txt=.log) 2>&1 || \
 	    (grep '^handoff:' $$(@:.txt=.log); tail -20 $$(@:.txt=.log); exit 1)
 	grep -E '^(port|handoff):' $$(@:.txt=.log) > $$@
