@@ -205,9 +205,18 @@ of hold at FF.
 
 scan_en is held by case analysis in both modes (0 in func, 1 in shift). It is
 the only timing exception, and sign-off holds the slew of its tree to the limit
-in both modes, but no path from scan_en is timed. A change of scan_en must
-therefore be given time to settle before the next clock edge. Capture at speed
-with scan_en switching between 1 GHz edges is covered by no run.
+in both modes, but sign-off times no path from scan_en. ``make scan-en-timing``
+times them flat in the A0 top with the shift mode's hand-off SDC and scan_en
+left free, against the 10 ns shift clock and the test ports' budget (4.0 ns
+outside, 0 ps minimum). At 75669ef's layout (the same netlists as the release)
+setup has +3,375.6 ps at SS, through about 2.4 ns of buffer tree to the merge
+unit's bank clock gates. Hold fails at FF by 17.4 ps and 16.5 ps on two scan
+enables in slice 1 (``g_lane[2].u_lane.alu_y[19]`` and ``alu_x[20]``), which
+the flow never repaired because the enable was held during repair. The chip
+must therefore change scan_en at least 20 ps after the clock edge at the
+block's port reference, and only in a shift cycle (10 ns), with the clock
+running at the shift period. Capture at speed with scan_en switching between
+1 GHz edges is not supported.
 
 Supplies and grid
 -----------------
@@ -436,7 +445,10 @@ Open items
   ports. Two pout ports read 0.332 and 0.384 ns of slew into the unit's own
   10 fF port load, which no limit covers (run record 020). At the top every
   pin is within its limit, so nothing reaches the chip's ports.
-- scan_en is timed in neither mode (see `Scan`_).
+- sign-off times no path from scan_en. Our own flat run (``make
+  scan-en-timing``) misses hold by 17.4 ps at two slice 1 flops against a 0 ps
+  minimum budget, so the chip must change scan_en at least 20 ps after the
+  clock (see `Scan`_).
 - The sign-off IR figures assume an ideal supply on every M9 strap (see
   `Supplies and grid`_).
 - The merge unit's RTL assertions arm on any reset pulse, where the slice's

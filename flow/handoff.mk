@@ -195,3 +195,29 @@ handoff-compare-selftest: $(HANDOFF_a0_INPUTS) $(HANDOFF_DIR)/a0/work/sce_top_fu
 	@grep -q 'selftest fault .* beyond ' $(HANDOFF_SELFTEST_DIR)/compare.log || \
 	    (cat $(HANDOFF_SELFTEST_DIR)/compare.log; echo "handoff compare self-test: failed, but not on a figure"; exit 1)
 	@echo "handoff compare self-test: the model without parasitics was refused as it should be"
+
+# SCAN ENABLE AT SHIFT SPEED
+# Both modes hold scan_en by case analysis, so sign-off times none of its own paths. Here the A0 top's
+# hand-off SDC of the shift mode, with scan_en left free, times them flat at the shift clock.
+SCAN_EN_DIR := $(HANDOFF_DIR)/scan_en
+SCAN_EN_CORNERS := slow fast
+
+define scan_en_session
+$(SCAN_EN_DIR)/shift_$(1).sdc: $(HANDOFF_DIR)/a0/sdc/sce_top_shift_$(1).sdc
+	@mkdir -p $$(@D)
+	sed '/^set_case_analysis .* \[find_ports scan_en\]$$$$/d' $$< > $$@
+	@if grep -n 'set_case_analysis' $$@; then echo "scan_en timing: scan_en is still held in $$@"; exit 1; fi
+
+$(SCAN_EN_DIR)/shift_$(1).txt: $(HANDOFF_a0_INPUTS) $(SCAN_EN_DIR)/shift_$(1).sdc flow/checks/scan_en_timing.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_inputs,a0,spef) LIBERTY="$(HANDOFF_LIBERTY_$(1))" SDC=$(SCAN_EN_DIR)/shift_$(1).sdc CORNER=$(1) \
+	SIGNOFF_MODE=shift $(PNR_RUN) flow/checks/scan_en_timing.tcl > $$(@:.txt=.log) 2>&1 || \
+	    (grep -E '^(handoff|scan_en):' $$(@:.txt=.log); tail -20 $$(@:.txt=.log); exit 1)
+	grep -E '^scan_en:' $$(@:.txt=.log) > $$@
+endef
+
+$(foreach corner,$(SCAN_EN_CORNERS),$(eval $(call scan_en_session,$(corner))))
+
+.PHONY: scan-en-timing
+scan-en-timing: $(foreach corner,$(SCAN_EN_CORNERS),$(SCAN_EN_DIR)/shift_$(corner).txt)
+	@cat $^
+	@! grep -q -E '^scan_en: [a-z]+ FAIL$$' $^
