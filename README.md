@@ -81,12 +81,14 @@ run, so 1.0 is not released (run record 031 gives the time plan). Short excerpts
 - A sign-off from a clean checkout (run record 031) rebuilt every layout and
   passed the slice, but its merge unit run was refused by the memory guard
   with CI beside it, so a clean-build merge run is still to be shown.
-- scan_en is held by case analysis in both modes, so a capture with scan_en
-  switching at speed is not timed.
-- The hand-off SDC copies still source the sign-off command's SDC helper, so
-  they do not stand alone. The top's abstract has not been through the
-  command's macro check, and its typical models were not compared with flat
-  timing.
+- scan_en is held by case analysis in both modes, so sign-off times none of
+  its own paths. Our flat run of them at the shift clock (`make
+  scan-en-timing`, which fails) has +3,375.6 ps of setup at SS but misses hold
+  by 17.4 ps at two slice 1 flops at FF against the 0 ps minimum budget, so the
+  chip must change scan_en at least 20 ps after the clock and only at shift
+  speed. Capture at speed with scan_en switching is not supported.
+- The top's abstract has not been through the command's macro check, because
+  no level of this project places it as a macro.
 - The merge unit's assertions arm on any reset pulse. This has not been seen to
   fail, and it was left under the freeze.
 - Eleven surviving mutants stand on the project's own proofs
@@ -112,6 +114,7 @@ first (`ln -s /var/cache/sce-build build`).
 | `make signoff-clean`, `make signoff-b0-clean CLEAN_RUN=...` | the same in a fresh clone of HEAD with a new empty build folder, the B0 part in the A0 part's folder |
 | `make handoff` | the top's views for A0 and B0 (`doc/integration.rst`) |
 | `make handoff-compare`, `make handoff-compare-selftest` | the top's models against flat timing at every port, and the same on a model without parasitics, which must fail |
+| `make scan-en-timing` | scan_en's own paths, timed flat at the shift clock (fails, see Open) |
 | `make cell-counts` | `runs/cell_counts.csv` |
 | `make route-figures` | the pictures in `doc/figures/` |
 
