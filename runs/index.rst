@@ -646,3 +646,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - merge 50,368 of 102,000 planned
      - 031-release-preparation
+   * - release 1.0, first attempt: A0 under the release bars from a fresh clone (B0 cut off)
+     - all
+     - sign-off
+     - +45.1
+     - -
+     - +0.33
+     - -
+     - -
+     - -
+     - chip 113,878 (levels check)
+     - 032-release-1.0-first-attempt

@@ -1,14 +1,16 @@
-Release 1.0
-===========
+Release 1.0, first attempt
+==========================
 
-Release 1.0 is commit 75669ef. We cloned it into a new folder with an empty
-build folder and ran ``make signoff-clean SIGNOFF_FLAGS=--release``, which
+This attempt at release 1.0 was from commit 75669ef. Its A0 part passed; its B0
+part was cut off when the machine was shut down, and its clone was lost with
+the machine, so the release was run again from a later commit (run record
+033). We cloned 75669ef into a new folder with an empty build folder and ran ``make signoff-clean SIGNOFF_FLAGS=--release``, which
 rebuilds every level from its RTL, runs the sign-off command on each A0 level
 with its release bars, and then runs the project's own checks, their self-tests
 and the B0 ECO. ``make signoff-b0-clean`` then continued in the same clone and
 build folder with the B0 merge unit and the B0 top.
 
-The first attempt, at b4c3070, stopped in its first second on each level with
+A start at b4c3070, before this attempt, stopped in its first second on each level with
 ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a
 run of your own``. The command refuses ``--record`` beside ``--release``, since a
 release is judged against the committed runs/signoff.csv. From 75669ef on, a
@@ -113,4 +115,26 @@ five configurations passed in the working checkout on the same signoff/ files
 B0
 --
 
-The B0 part started at 17:40:42.
+The B0 part started at 17:40:42 in the same clone. At 19:15 the B0 merge
+unit's whole run was still going, after about 94 min. The machine was then
+shut down, which ended the run, and the clone and its build folder went with
+the machine. No B0 verdict, figure or log survives from this attempt.
+
+Work after the attempt
+----------------------
+
+Three commits followed before the release was run again:
+
+- df5c7ed writes the hand-off SDC one file a mode and corner, naming the
+  reference register that the model's session chose, so that the files read
+  without the sign-off command's helper. The comparison of the models with
+  flat timing reads them, and now also compares the typical models (within
+  0.68 ps, A0 and B0). The committed views did not change.
+- bc94b62 adds ``make scan-en-timing``, which times scan_en's own paths flat
+  at the shift clock with the case analysis taken off, from the lead build
+  (whose netlists and SPEF equal this attempt's byte for byte). Setup at SS
+  is +3,375.6 ps; hold at FF misses by 17.4 ps and 16.5 ps at two slice 1
+  flops (g_lane[2].u_lane.alu_y[19] and alu_x[20]). The target fails on
+  purpose and is not part of ``make signoff``; the miss is an open item of
+  the integration notes.
+- b5dd790 updates the README's open list to match.
