@@ -657,3 +657,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - chip 113,878 (levels check)
      - 032-release-1.0-first-attempt
+   * - release 1.0, A0 part under the release bars from a fresh clone of b5dd790 (B0 part not yet run)
+     - all
+     - sign-off
+     - +45.1
+     - -
+     - +0.33
+     - -
+     - -
+     - -
+     - chip 113,878 (levels check)
+     - 033-release-1.0

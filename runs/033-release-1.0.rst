@@ -1,0 +1,134 @@
+Release 1.0
+===========
+
+Release 1.0 is commit b5dd790. The first attempt (run record 032, at 75669ef)
+lost its B0 part with its machine, and the commits since then changed the
+hand-off SDC, added ``make scan-en-timing`` and updated the README, so the
+release was run again from the newest commit.
+
+On a new machine we cloned b5dd790 with ``make signoff-clean
+SIGNOFF_FLAGS=--release`` into a new folder with an empty build folder. It
+rebuilds every level from its RTL, runs the sign-off command on each A0 level
+with its release bars, and then runs the project's own checks, their
+self-tests and the B0 ECO. A release run leaves ``--record`` out, since the
+command refuses it beside ``--release`` and judges a release against the
+committed runs/signoff.csv (run record 032).
+
+The sign-off command's lock check compares a project with the specification's
+lock folder beside its checkout. The fresh clone has none, so in run record
+032 the check was not applicable. This time a link to that folder was made by
+hand beside the clone (outside the repository) while the layout was building,
+so the lock check ran and passed at every level.
+
+This machine is slower than the last one: the layout took 8 min 30 s against
+5 min 49 s, and the merge unit's run 141 min 36 s against 88 min 24 s, most of
+it in the timing checks of the two modes at SS, which run one after the other
+on one core (58 min for func).
+
+A0
+--
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start
+     - time
+     - result
+     - memory peak
+   * - ``make layout``, every level from RTL
+     - 19:24:19
+     - 8 min 30 s
+     - routed
+     - -
+   * - sce_slice
+     - 19:32:49
+     - 8 min 0 s
+     - SIGNOFF PASS, 29 passed
+     - 10.9 GB
+   * - sce_merge, three cores
+     - 19:40:49
+     - 141 min 36 s
+     - SIGNOFF PASS, 29 passed
+     - 56.5 GB (46.6 GB memory, 9.9 GB swap)
+   * - ``make handoff-a0``, then sce_top
+     - 22:02:25
+     - 50 min 50 s
+     - SIGNOFF PASS, 31 passed, rebuilt 5 of 5, levels 2 of 2, record 20 of 20
+     - 22.7 GB
+   * - own checks and self-tests
+     - 22:53:15
+     - 4 min 27 s
+     - every one passed, every self-test failed as it must
+     - -
+   * - B0 ECO with its scan shift and reset checks
+     - 22:57:42
+     - 7 min 9 s
+     - 141 cells added, none moved, 0 routing violations; B0 scan shift and
+       reset check passed
+     - -
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS
+     - hold FF
+     - mutants, all / control
+     - lines / branches
+     - IR drop
+   * - sce_slice
+     - +81.8 ps
+     - +3.8 ps
+     - 29 of 30 / 17 of 20
+     - 99.2% / 97.4%
+     - 0.077%
+   * - sce_merge
+     - +45.1 ps
+     - +0.33 ps
+     - 27 of 30 / 18 of 20
+     - 100% / 100%
+     - 0.131%
+   * - sce_top
+     - +80.1 ps
+     - +10.8 ps
+     - 26 of 30 / 19 of 20
+     - 99.6% / 99.3%
+     - 1.01%
+
+The A0 part ended with ``make signoff: SIGNOFF PASS at every level, and every
+own check passed`` after 220 min. Every level's lock check passed, and so did
+every record check, against the figures of run records 027 and 029.
+
+The figures equal those of run record 032. The release bars count only the
+benches that the configurations name, so the three extra benches of run records
+023 and 028 do not count. Slice survivors: 0 (all), 90, 96 and 103 (control).
+Merge unit survivors: 15, 16 and 19 (all), 94 and 102 (control).
+Top survivors: 3, 20, 25 and 31 (all), 92 (control). The top's levels check
+counts 113,878 cells over all levels, and its rebuilt check found the committed
+hand-off views equal to the ones that ``make handoff-a0`` had just built.
+
+The own checks gave the figures of run record 032. Flat timing has +37.4 ps of
+setup at SS in func and +5.3 ps of hold at FF. All 24 chains shift in the
+routed netlists, every control output is known after reset at every level, the
+routed partitions are equal to their RTL, and the top's models match flat
+timing at every port within 0.93 ps (slow), 0.62 ps (fast) and 0.68 ps
+(typical), in both modes.
+
+B0
+--
+
+Not yet run. The A0 part took 220 min on this machine, and the B0
+part needs about 3 h more (its merge unit run as long as the A0 one, then the
+top with its hand-off views, then the checks), which would have ended well
+after the time that was left for the run. The chain that would have started it was
+stopped before it began, and the A0 part's clone is kept in the cache.
+
+The B0 part is to run from b5dd790 under the release bars, alone on the
+machine: in the A0 part's clone with ``make signoff-b0-clean CLEAN_RUN=...``
+from a checkout at b5dd790, or, where that clone is gone, in a fresh clone of
+b5dd790 with ``flow/clean_run.sh signoff-sce_slice signoff-b0
+SIGNOFF_FLAGS=--release``, which builds the layout and signs off the slice
+again, since the B0 top's levels check reads both partitions' verdicts.
+Until then B0 stands on the whole runs of run record 029 (5693155), which did
+not use the release bars, and release 1.0 is not signed off.
