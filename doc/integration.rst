@@ -208,7 +208,7 @@ the only timing exception, and sign-off holds the slew of its tree to the limit
 in both modes, but sign-off times no path from scan_en. ``make scan-en-timing``
 times them flat in the A0 top with the shift mode's hand-off SDC and scan_en
 left free, against the 10 ns shift clock and the test ports' budget (4.0 ns
-outside, 0 ps minimum). At 75669ef's layout (the same netlists as the release)
+outside, 0 ps minimum). In the release build of b5dd790 (run record 033)
 setup has +3,375.6 ps at SS, through about 2.4 ns of buffer tree to the merge
 unit's bank clock gates. Hold fails at FF by 17.4 ps and 16.5 ps on two scan
 enables in slice 1 (``g_lane[2].u_lane.alu_y[19]`` and ``alu_x[20]``), which

@@ -132,3 +132,8 @@ SIGNOFF_FLAGS=--release``, which builds the layout and signs off the slice
 again, since the B0 top's levels check reads both partitions' verdicts.
 Until then B0 stands on the whole runs of run record 029 (5693155), which did
 not use the release bars, and release 1.0 is not signed off.
+
+After the A0 part, ``make scan-en-timing`` ran in the release clone's build
+(with make's ``-o`` on the four routed databases, so that nothing was rebuilt).
+It failed as it must, with the figures of run record 032: setup +3,375.6 ps at
+SS, and hold at FF missing by 17.4 ps and 16.5 ps at the two slice 1 flops.
