@@ -133,6 +133,19 @@ again, since the B0 top's levels check reads both partitions' verdicts.
 Until then B0 stands on the whole runs of run record 029 (5693155), which did
 not use the release bars, and release 1.0 is not signed off.
 
+Three of the B0 part's lighter steps were run in the A0 part's clone after it
+ended, with make's ``-o`` on the four routed A0 databases. They are not the B0
+part and do not stand for it:
+
+- ``make handoff-b0`` built the B0 top's views in 3 min 56 s from the B0
+  layout that the A0 part's ECO had made, and ``signoff run
+  signoff/sce_top_b0.toml --only rebuilt`` (with its own ``--out``) passed 5 of
+  5: the committed B0 views equal the release commit's build.
+- ``make handoff-compare-b0`` passed, within 0.93 ps (slow), 0.62 ps (fast)
+  and 0.68 ps (typical) in both modes.
+- ``make flat-timing-b0`` passed: +9.7 ps of setup at SS in func and +5.3 ps of
+  hold at FF, as in run record 029.
+
 After the A0 part, ``make scan-en-timing`` ran in the release clone's build
 (with make's ``-o`` on the four routed databases, so that nothing was rebuilt).
 It failed as it must, with the figures of run record 032: setup +3,375.6 ps at
