@@ -155,6 +155,11 @@ Open:
 
 ## CI
 
+`make test`, which `.ci/run` calls, runs the reference model's own checks; the
+sign-off command's lock, design, bench, coverage and mutant checks at every
+level (the partitions are tested where they stand in the top testbench); the
+slice through placement, which fails on an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply; the equivalence
 of the placed slice netlist to the RTL; the early sign-off checks on every
 level; the floorplan check of every placed level; and the scan shift test of
 the placed slice with its self-test.
@@ -163,7 +168,13 @@ the placed slice with its self-test.
 an empty HOME (commit 7943620), and passed. At commit 7616488 it passed in
 16 min 13 s, with a `make signoff` beside it on the machine. At commit d79f15b,
 with the new benches, it passed in 12 min 30 s, with mutant proofs of other
+runs beside it, at commit 5a6893f in 11 min 28 s, and at commit 5693155 in
+12 min 43 s, with the B0 top's whole run beside it, and at commit fe27b9a in
+11 min 30 s.
 
 From a new empty build folder for every run (`.ci/run` since commit cdc819b),
 `make test` passed at commit bee10d1 in 15 min 12 s, with a sign-off rehearsal
-beside it, and at commit 1f6cbdb, with the hand-off, in 12 min 35 s.
+beside it, and at commit 1f6cbdb, with the hand-off, in 12 min 35 s. At commit
+1b13164 (the release commit b5dd790 and a record), on the slower machine of run
+record 033, from a fresh clone with a new empty HOME folder and nothing beside
+it, `.ci/run` passed in 15 min 15 s.
