@@ -130,6 +130,10 @@ from a checkout at b5dd790, or, where that clone is gone, in a fresh clone of
 b5dd790 with ``flow/clean_run.sh signoff-sce_slice signoff-b0
 SIGNOFF_FLAGS=--release``, which builds the layout and signs off the slice
 again, since the B0 top's levels check reads both partitions' verdicts.
+``flow/clean_run.sh`` compares the clone's commit with the checkout it runs
+from, so either command runs from a checkout at b5dd790 (the clone's own
+source folder will do). As in the A0 part, the specification's lock folder
+must be linked beside the clone by hand for the lock check to run.
 Until then B0 stands on the whole runs of run record 029 (5693155), which did
 not use the release bars, and release 1.0 is not signed off.
 
