@@ -118,37 +118,102 @@ timing at every port within 0.93 ps (slow), 0.62 ps (fast) and 0.68 ps
 B0
 --
 
-Not yet run. The A0 part took 220 min on this machine, and the B0
-part needs about 3 h more (its merge unit run as long as the A0 one, then the
-top with its hand-off views, then the checks), which would have ended well
-after the time that was left for the run. The chain that would have started it was
-stopped before it began, and the A0 part's clone is kept in the cache.
+The B0 part ran the next day, alone on the same machine, from a checkout at
+b5dd790 (the clone's own source folder) with ``make signoff-b0-clean
+CLEAN_RUN=/var/cache/sce-runs/b5dd790.w6pj2i SIGNOFF_FLAGS=--release``. It
+continued in the A0 part's clone and build folder, where the A0 layout, the
+slice's verdict and the B0 ECO's layout were already built, and the lock folder
+was still linked beside the clone. Log make-20261224-233846.log in that folder.
 
-The B0 part is to run from b5dd790 under the release bars, alone on the
-machine: in the A0 part's clone with ``make signoff-b0-clean CLEAN_RUN=...``
-from a checkout at b5dd790, or, where that clone is gone, in a fresh clone of
-b5dd790 with ``flow/clean_run.sh signoff-sce_slice signoff-b0
-SIGNOFF_FLAGS=--release``, which builds the layout and signs off the slice
-again, since the B0 top's levels check reads both partitions' verdicts.
-``flow/clean_run.sh`` compares the clone's commit with the checkout it runs
-from, so either command runs from a checkout at b5dd790 (the clone's own
-source folder will do). As in the A0 part, the specification's lock folder
-must be linked beside the clone by hand for the lock check to run.
-Until then B0 stands on the whole runs of run record 029 (5693155), which did
-not use the release bars, and release 1.0 is not signed off.
+.. list-table::
+   :header-rows: 1
 
-Three of the B0 part's lighter steps were run in the A0 part's clone after it
-ended, with make's ``-o`` on the four routed A0 databases. They are not the B0
-part and do not stand for it:
+   * - step
+     - start
+     - time
+     - result
+     - memory peak
+   * - sce_merge_b0, three cores
+     - 23:38:46
+     - 164 min 24 s
+     - SIGNOFF PASS, 30 passed
+     - 61.2 GB (47.1 GB memory, 14.1 GB swap)
+   * - sce_top_b0
+     - 02:23:10
+     - 53 min 2 s
+     - SIGNOFF PASS, 31 passed, rebuilt 5 of 5, levels 2 of 2, record 20 of 20
+     - 23.3 GB
+   * - B0 scan shift, reset, flat timing and model-against-flat checks
+     - 03:16:12
+     - 16 s
+     - every one passed
+     - -
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS
+     - hold FF
+     - mutants, all / control
+     - lines / branches
+     - IR drop
+   * - sce_merge_b0
+     - +23.2 ps
+     - +0.16 ps
+     - 26 of 30 / 18 of 20
+     - 100% / 100%
+     - 0.131%
+   * - sce_top_b0
+     - +80.0 ps
+     - +10.8 ps
+     - 26 of 30 / 18 of 20
+     - 99.6% / 99.3%
+     - 1.01%
+
+The B0 part ended with ``make signoff-b0: SIGNOFF PASS on the B0 merge unit
+and top, and its scan, reset and flat timing checks passed`` after 217 min.
+With the A0 part, release 1.0 passed the command's release bars at every level
+of both revisions.
+
+The slack, IR and coverage figures equal those of run record 029, and so do
+the mutant counts of the benches that the configurations name. Run record 029
+also ran the three extra benches, which the command does not count at a
+release, so its excerpts list fewer survivors (there, B0 merge 21 and B0 top
+20, 25 and 95 were caught). The B0 merge unit's frozen check passed against the
+A0 layout (two clock tree and 54 placement changes allowed, as in run record
+029), and its record check passed 19 of 19. B0 merge unit survivors: 15, 16, 19
+and 21 (all), 94 and 102 (control). B0 top survivors: 3, 20, 25 and 31 (all),
+92 and 95 (control). The B0 top's levels check read the
+slice's A0 verdict and the B0 merge unit's, both PASS, and counts 114,800
+cells over all levels. Its rebuilt check found the committed B0 hand-off views
+equal to the ones built in this clone.
+
+The B0 merge unit's peak came within a gigabyte of all the memory and swap
+the machine had: 47.1 GB of memory and 14.1 GB of swap, against 47.2 GB and
+the 15 GB swap file that ``make signoff`` adds. Its 60 GB guard passed at the
+start with 61 GB free, so the margin is thin on a machine of this size (the
+merge unit's memory is on the README's open list).
+
+The B0 scan shift and reset checks ran again on the B0 merge unit's routed
+netlist: all 4 chains shift, and all 43 control outputs are known after reset.
+The B0 hand-off views, flat timing and model-against-flat comparison were not
+built again: make found them up to date, since they had been built in this
+clone from the same commit and the same inputs after the A0 part (below), and
+printed their reports again. Flat timing has +9.7 ps of setup at SS in func and
++5.3 ps of hold at FF, and the models match flat timing within 0.93 ps (slow),
+0.62 ps (fast) and 0.68 ps (typical) in both modes.
+
+Before the B0 part, three of its lighter steps had been run in the A0 part's
+clone after the A0 part ended, with make's ``-o`` on the four routed A0
+databases:
 
 - ``make handoff-b0`` built the B0 top's views in 3 min 56 s from the B0
   layout that the A0 part's ECO had made, and ``signoff run
   signoff/sce_top_b0.toml --only rebuilt`` (with its own ``--out``) passed 5 of
-  5: the committed B0 views equal the release commit's build.
-- ``make handoff-compare-b0`` passed, within 0.93 ps (slow), 0.62 ps (fast)
-  and 0.68 ps (typical) in both modes.
-- ``make flat-timing-b0`` passed: +9.7 ps of setup at SS in func and +5.3 ps of
-  hold at FF, as in run record 029.
+  5.
+- ``make handoff-compare-b0`` passed, with the figures above.
+- ``make flat-timing-b0`` passed, with the figures above, as in run record 029.
 
 After the A0 part, ``make scan-en-timing`` ran in the release clone's build
 (with make's ``-o`` on the four routed databases, so that nothing was rebuilt).

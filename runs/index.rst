@@ -657,14 +657,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - chip 113,878 (levels check)
      - 032-release-1.0-first-attempt
-   * - release 1.0, A0 part under the release bars from a fresh clone of b5dd790 (B0 part not yet run)
+   * - release 1.0 under the release bars from b5dd790: A0 part from a fresh clone, B0 part in its build folder; SIGNOFF PASS at every level of both revisions
      - all
      - sign-off
-     - +45.1
+     - A0 +45.1, B0 +23.2
      - -
-     - +0.33
+     - A0 +0.33, B0 +0.16
      - -
      - -
      - -
-     - chip 113,878 (levels check)
+     - chip 113,878 (A0), 114,800 (B0) (levels checks)
      - 033-release-1.0
