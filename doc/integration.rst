@@ -12,7 +12,11 @@ the design behind it in the implementation plan.
 
 Positions and layers below are read from the routed layout that ``make layout``
 rebuilt for run record 024, which the A0 and B0 whole sign-off runs of run
-records 027 and 029 judged. Timing figures name their run.
+records 027 and 029 judged. Timing figures name their run. Release 1.0
+(commit b5dd790, run record 033) signed off both revisions under the sign-off
+command's release bars with the same sign-off, flat timing and model figures
+as those runs, and its whole A0 and B0 top runs found the committed views equal
+to the ones that its build made.
 
 Outline
 -------

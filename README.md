@@ -25,36 +25,38 @@ IR rest on estimated activity, so those are estimates.
 |---|---|---|---|
 | filter pass, one column, fully active | 512/8 + 24 = 88 cycles | 85 | top bench, release run record 033, b5dd790 |
 | projection pass, fully active | 256 + 24 = 280 cycles | 272 | top bench, release run record 033, b5dd790 |
-| clock | 1.0 GHz at SS, func and shift | met at every level | whole runs, A0 release run record 033, b5dd790; B0 run record 029, 5693155 |
-| setup slack | not negative | slice +81.8 ps, merge +45.1 ps, top +80.1 ps; B0 merge +23.2 ps, B0 top +80.0 ps | A0 release run record 033, b5dd790; B0 run record 029, 5693155 |
-| hold slack | not negative | slice +3.8 ps, merge +0.3 ps, top +10.8 ps; B0 merge +0.16 ps, B0 top +10.8 ps | A0 release run record 033, b5dd790; B0 run record 029, 5693155 |
-| flat timing, every register | met at SS and FF | setup +37.4 ps (SS func), hold +5.3 ps (FF); B0 setup +9.7 ps | `make flat-timing`, A0 release run record 033, b5dd790; B0 run record 029, 5693155 |
-| static IR, sign-off ir check | top 2.5%, partition 0.5% | top 1.01%, slice 0.077%, merge 0.131%; B0 merge 0.131%, B0 top 1.01% (estimates) | whole runs, A0 release run record 033, b5dd790; B0 run record 029, 5693155 |
+| clock | 1.0 GHz at SS, func and shift | met at every level of A0 and B0 | whole runs, release run record 033, b5dd790 |
+| setup slack | not negative | slice +81.8 ps, merge +45.1 ps, top +80.1 ps; B0 merge +23.2 ps, B0 top +80.0 ps | release run record 033, b5dd790 |
+| hold slack | not negative | slice +3.8 ps, merge +0.3 ps, top +10.8 ps; B0 merge +0.16 ps, B0 top +10.8 ps | release run record 033, b5dd790 |
+| flat timing, every register | met at SS and FF | setup +37.4 ps (SS func), hold +5.3 ps (FF); B0 setup +9.7 ps | `make flat-timing`, `make flat-timing-b0`, release run record 033, b5dd790 |
+| static IR, sign-off ir check | top 2.5%, partition 0.5% | top 1.01%, slice 0.077%, merge 0.131%; B0 merge 0.131%, B0 top 1.01% (estimates) | whole runs, release run record 033, b5dd790 |
 | cells, synthesis | slice 26,400, merge 102,000, top 18,000 | 13,179, 50,594, 10,819 | `make cell-counts`, run record 031, 0d04a62 |
-| cells, placed and routed | chip about 113,000 placed | slice 15,027 / 16,349, merge 56,608 / 61,189, top 17,568 / 27,101; chip 134,284 placed, 153,686 routed (114,129 synthesized); B0 chip 153,773 routed; 113,878 in the top's levels check | `make cell-counts`, run record 031, 0d04a62 (the release's routed counts are the same); levels check, release run record 033, b5dd790 |
+| cells, placed and routed | chip about 113,000 placed | slice 15,027 / 16,349, merge 56,608 / 61,189, top 17,568 / 27,101; chip 134,284 placed, 153,686 routed (114,129 synthesized); B0 chip 153,773 routed; 113,878 in the top's levels check, 114,800 in B0's | `make cell-counts`, run record 031, 0d04a62 (the release's routed counts are the same); levels checks, release run record 033, b5dd790 |
 | die at RTL freeze | slice 10,088.2, merge 23,170.4, top 92,768.5 um2 | 10,088, 23,170, 92,768 um2 | goals checks, run record 031, 50364cb |
 | SLVT share, routed | at most 35% | slice 0.9%, merge 6.6%, top's own cells 4.9%, chip 3.9% | `make cell-counts`, run record 031 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 29/17, merge 27/18, top 26/19; B0 merge 26/18, B0 top 26/18 | A0 release run record 033, b5dd790; B0 run record 029, 5693155; the benches that the configurations name |
-| coverage, lines and branches | 90% | slice 99.2/97.4%, merge 100/100%, top 99.6/99.3% | release run record 033, b5dd790 |
-| B0 ECO cells added or moved | at most 250 | 141 added, none moved | the ECO's count, release run record 033, b5dd790; frozen and goals checks, run record 029, 5693155 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 29/17, merge 27/18, top 26/19; B0 merge 26/18, B0 top 26/18 | release run record 033, b5dd790; the benches that the configurations name |
+| coverage, lines and branches | 90% | slice 99.2/97.4%, merge 100/100%, top 99.6/99.3%; B0 merge 100/100%, B0 top 99.6/99.3% | release run record 033, b5dd790 |
+| B0 ECO cells added or moved | at most 250 | 141 added, none moved | the ECO's count, frozen and goals checks, release run record 033, b5dd790 |
 
 ## Status
 
-Release 1.0 is commit b5dd790 (run record 033). Its A0 part, run from a fresh
-clone with an empty build folder under the command's release bars, passed at
-every level with every own check; its B0 part has not yet been run, so
-release 1.0 is not signed off.
+Release 1.0 is commit b5dd790 (run record 033), and it is signed off: every
+level of A0 and B0 ended with SIGNOFF PASS under the command's release bars,
+with every own check of `make signoff` and `make signoff-b0` passing. The A0
+part ran from a fresh clone with an empty build folder, and the B0 part
+continued in that clone's build folder.
 
 | level | A0 | B0 |
 |---|---|---|
-| sce_slice | SIGNOFF PASS under the release bars, run record 033 (b5dd790) | the A0 slice |
-| sce_merge | SIGNOFF PASS under the release bars, run record 033 (b5dd790) | open at the release: SIGNOFF PASS without the release bars, run record 029 (5693155) |
-| sce_top | SIGNOFF PASS under the release bars, run record 033 (b5dd790) | open at the release: SIGNOFF PASS without the release bars, run record 029 (5693155) |
+| sce_slice | SIGNOFF PASS under the release bars | the A0 slice |
+| sce_merge | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars |
+| sce_top | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars |
 
-In the release's A0 part the project's own scan shift, four-state reset, flat
-timing, floorplan, routed equivalence and model-against-flat checks passed, and
-the B0 ECO added 141 cells and moved none. The top's committed hand-off views
-(`views/`) passed the command's rebuilt check in the release's whole top run.
+In the release the project's own scan shift, four-state reset, flat timing,
+floorplan, routed equivalence and model-against-flat checks passed for A0 and
+B0, and the B0 ECO added 141 cells and moved none. The top's committed hand-off
+views (`views/`) passed the command's rebuilt check in the release's whole A0
+and B0 top runs.
 `signoff/pending` is empty. Short excerpts of the release's sign-off reports
 are in `signoff/reports/`, and the run history is in `runs/`.
 
@@ -75,15 +77,14 @@ are in `signoff/reports/`, and the run history is in `runs/`.
   rewrite with narrow operands is left for a later release, since the RTL is
   frozen for 1.0. Until then the merge unit's whole runs need 60 GB of memory
   and swap, which `make signoff` provides as root (it adds a swap file) or
-  asks for.
+  asks for. In the release the B0 merge unit peaked at 61.2 GB (47.1 GB
+  memory, 14.1 GB of the 15 GB swap file; run record 033), so the margin on a
+  47 GB machine is under a gigabyte.
 - The chip has 134,284 placed cells against the specification's figure of
   about 113,000, whose synthesized count (114,129) it matches. The difference
   is mostly buffers from the timing repair during placement (16,011 more than
   synthesis, 6,749 of them in the top's own logic). The routed chip has
   153,686, with the clock trees and the hold and slew repairs.
-- Release 1.0's B0 part (the B0 merge unit and top under the release bars,
-  with B0's own checks) is still to be run from b5dd790; run record 033 says
-  how.
 - scan_en is held by case analysis in both modes, so sign-off times none of
   its own paths. Our flat run of them at the shift clock (`make
   scan-en-timing`, which fails) has +3,375.6 ps of setup at SS but misses hold
@@ -123,8 +124,8 @@ first (`ln -s /var/cache/sce-build build`).
 
 The whole sign-off is split at the revision: `make signoff-clean` runs the A0
 part (220 min in run record 033) and `make signoff-b0-clean` continues from its
-build (about 3 h more on the same machine, an estimate from the A0 merge unit
-and top runs). A release run
+build (217 min in run record 033, on a machine with 15 cores and 47 GB). A
+release run
 (`SIGNOFF_FLAGS=--release`) leaves out `--record`, which the command refuses
 beside `--release`; the figures are recorded in a run of their own.
 
