@@ -118,7 +118,7 @@ timing at every port within 0.93 ps (slow), 0.62 ps (fast) and 0.68 ps
 B0
 --
 
-The B0 part ran the next day, alone on the same machine, from a checkout at
+The B0 part ran after the A0 part, alone on the same machine, from a checkout at
 b5dd790 (the clone's own source folder) with ``make signoff-b0-clean
 CLEAN_RUN=/var/cache/sce-runs/b5dd790.w6pj2i SIGNOFF_FLAGS=--release``. It
 continued in the A0 part's clone and build folder, where the A0 layout, the
@@ -184,9 +184,8 @@ release, so its excerpts list fewer survivors (there, B0 merge 21 and B0 top
 A0 layout (two clock tree and 54 placement changes allowed, as in run record
 029), and its record check passed 19 of 19. B0 merge unit survivors: 15, 16, 19
 and 21 (all), 94 and 102 (control). B0 top survivors: 3, 20, 25 and 31 (all),
-92 and 95 (control). The B0 top's levels check read the
-slice's A0 verdict and the B0 merge unit's, both PASS, and counts 114,800
-cells over all levels. Its rebuilt check found the committed B0 hand-off views
+92 and 95 (control). The B0 top's levels check read the slice's A0 verdict and
+the B0 merge unit's, both PASS, and counts 114,800 cells over all levels. Its rebuilt check found the committed B0 hand-off views
 equal to the ones built in this clone.
 
 The B0 merge unit's peak came within a gigabyte of all the memory and swap
