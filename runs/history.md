@@ -177,4 +177,5 @@ From a new empty build folder for every run (`.ci/run` since commit cdc819b),
 beside it, and at commit 1f6cbdb, with the hand-off, in 12 min 35 s. At commit
 1b13164 (the release commit b5dd790 and a record), on the slower machine of run
 record 033, from a fresh clone with a new empty HOME folder and nothing beside
-it, `.ci/run` passed in 15 min 15 s.
+it, `.ci/run` passed in 15 min 15 s, and at commit 04cdcb1 (the README of the
+signed-off release), the same way, in 15 min 20 s.
