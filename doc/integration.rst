@@ -330,7 +330,7 @@ level's routed netlist and SPEF, with that mode's SDC less its
 port's driver into every arc.
 
 The port budgets count from the clock's arrival at one register of the routed
-top, the one nearest the tree's mean arrival. In our own runs the sign-off
+top, the one nearest the tree's mean arrival. In the project's runs the sign-off
 command's SDC helper chooses that register anew in each session, and each
 corner chooses a different one (slow: a merge unit word buffer flop, fast: a
 slice 2 lane flop, typical: a slice 3 lane flop). The hand-off SDC therefore
@@ -370,19 +370,19 @@ figure, 0.5 ps) + 1.5 ps.
 The setup and hold constraints come out of the same timing graph as flat timing,
 with the OCV derates in them. The model's tables are read at zero clock and data
 slew, which is what the flat session sees with no driving cell, so only the
-writer's rounding to 0.01 ps is left. We measured at most 0.006 ps over 2,284
+writer's rounding to 0.01 ps is left, measured at most 0.006 ps over 2,284
 figures a session, in A0 and B0, func and shift, at SS and FF.
 
 The clock-to-output arcs carry no OCV derate in the model, because the timer
 derates them at the top as cell arcs. They are compared after multiplying by the
 SDC's cell derate (1.05 late, 0.95 early). The model also tabulates the last
 stage over a lumped output load at 0.22, 5.76, 46.08 and 92.16 fF, and the timer
-interpolates linearly between these points. We checked the interpolation part on
+interpolates linearly between these points. The interpolation part was checked on
 the RVT BUFx2, the most common output buffer of the top. Between 5.76 and 46.08
 fF its SS delay differs from the chord by about 0.1 ps at the 10 fF of the
 tester and the sideband, and by about the same at the 5 fF of the DMA engine.
 Flat timing reduces the extracted wire of the port net behind its driver at the
-exact load, and we did not separate that part further. The measured difference
+exact load, and that part was not separated further. The measured difference
 is at most +0.93 ps late and -0.63 ps early at SS, and +0.62 and -0.33 ps at FF.
 The typical models, compared the same way, differ by at most +0.68 ps.
 In every case the model is the more pessimistic of the two (later for late,
@@ -449,7 +449,7 @@ Open items
   ports. Two pout ports read 0.332 and 0.384 ns of slew into the unit's own
   10 fF port load, which no limit covers (run record 020). At the top every
   pin is within its limit, so nothing reaches the chip's ports.
-- sign-off times no path from scan_en. Our own flat run (``make
+- sign-off times no path from scan_en. The project's own flat run (``make
   scan-en-timing``) misses hold by 17.4 ps at two slice 1 flops against a 0 ps
   minimum budget, so the chip must change scan_en at least 20 ps after the
   clock (see `Scan`_).

@@ -6,8 +6,8 @@ lost its B0 part with its machine, and the commits since then changed the
 hand-off SDC, added ``make scan-en-timing`` and updated the README, so the
 release was run again from the newest commit.
 
-On a new machine we cloned b5dd790 with ``make signoff-clean
-SIGNOFF_FLAGS=--release`` into a new folder with an empty build folder. It
+On a new machine ``make signoff-clean SIGNOFF_FLAGS=--release`` cloned
+b5dd790 into a new folder with an empty build folder. It
 rebuilds every level from its RTL, runs the sign-off command on each A0 level
 with its release bars, and then runs the project's own checks, their
 self-tests and the B0 ECO. A release run leaves ``--record`` out, since the

@@ -86,7 +86,7 @@ are in `signoff/reports/`, and the run history is in `runs/`.
   synthesis, 6,749 of them in the top's own logic). The routed chip has
   153,686, with the clock trees and the hold and slew repairs.
 - scan_en is held by case analysis in both modes, so sign-off times none of
-  its own paths. Our flat run of them at the shift clock (`make
+  its own paths. The project's flat run of them at the shift clock (`make
   scan-en-timing`, which fails) has +3,375.6 ps of setup at SS but misses hold
   by 17.4 ps at two slice 1 flops at FF against the 0 ps minimum budget, so the
   chip must change scan_en at least 20 ps after the clock and only at shift
