@@ -155,11 +155,13 @@ rst_n is active low and synchronous to clk, and it is timed as an input with a
 drive rst_n from logic on clk, in practice a register of the query controller.
 
 - rst_n is registered twice at the top. The second stage resets the top's logic
-  and drives each partition's rst_n port, where one more register takes it.
-  Every flop resets synchronously.
-- The flops behind ingest_tready, the egress outputs, sb_done and sb_irq also
-  take rst_n straight from the port, so these outputs are low from the first
-  cycle after the edge that samples rst_n low.
+  and drives each partition's rst_n port. The slice registers its rst_n port
+  once more, and the merge unit uses its port directly. Every flop resets
+  synchronously.
+- The flops behind ingest_tready, egress_tvalid, egress_tuser, egress_tlast,
+  sb_done and sb_irq also take rst_n straight from the port, so these outputs
+  are low from the first cycle after the edge that samples rst_n low.
+  egress_tdata is not reset.
 - rst_n must stay low for at least 4 cycles (``RESET_MIN_CYCLES``). The
   derivation is in the implementation plan (Clocks, resets and modes), and the
   slice's root clock gate sets it.
@@ -179,6 +181,8 @@ Scan
 
 The block has full scan through scan_en, scan_in[23:0] and scan_out[23:0].
 scan_en is also the test enable of every clock gate, so a shift opens them all.
+A shift leaves every flop and SRAM content unspecified, and a reset must follow
+before the next batch.
 Each partition has four chains and the top four of its own, each brought to a
 pair of top ports: slice s on bits 4s to 4s+3, the merge unit on 16 to 19 and
 the top's own logic on 20 to 23.

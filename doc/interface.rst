@@ -83,13 +83,13 @@ Top ports
      - out
      - 1
      - south
-     - one-cycle pulse, at most two cycles after the last egress beat of a batch
+     - one-cycle pulse, one or two cycles after the last egress beat of a batch
        is taken
    * - sb_irq
      - out
      - 1
      - south
-     - one-cycle pulse, at most two cycles after the beat that ends a rejected
+     - one-cycle pulse, one or two cycles after the beat that ends a rejected
        batch's config packet or load is taken
    * - scan_en
      - in
@@ -109,7 +109,10 @@ Top ports
 
 Both streams follow AXI4-Stream. Once egress_tvalid is high, egress_tdata,
 egress_tuser and egress_tlast hold until the beat is taken. The block never waits
-for ingest_tvalid before raising ingest_tready.
+for ingest_tvalid before raising ingest_tready. Once a batch's first beat is
+taken, ingest_tready stays high until its 1,024th load beat, unless a reset
+comes. After an accepted batch's 1,024th load beat, ingest_tready is low from
+the next cycle until the batch's drain has started.
 
 A batch
 -------
@@ -121,7 +124,8 @@ A batch is one config packet followed by exactly 1,024 load beats on ingest, and
 2. Load. The load beats fill the column banks.
 3. Passes. The sequencer runs the program, one pass an entry.
 4. Drain. The final selection vector (8 beats) and then the partial outputs
-   (256 beats) go out on egress, and sb_done pulses with the last beat.
+   (256 beats) go out on egress, and sb_done pulses after the last beat is
+   taken.
 
 The next batch's config packet is accepted once the drain has started (see
 `Where requests meet`_), so the next load overlaps the drain. The next batch's
@@ -145,6 +149,9 @@ header, and the entries follow, four to a beat.
    * - 12:8
      - count
      - number of program entries, 1 to 16
+   * - 15:13
+     - reserved
+     - ignored
    * - 19:16
      - final
      - selection slot that the drain sends
@@ -351,9 +358,10 @@ The config decoder rejects the batch when any of these holds:
      - an entry uses a reserved op or act = 3
    * - 5
      - the program has a second output expression: more than one projection entry
-       with branch = 0, a projection entry with branch = 1 whose previous
-       projection entry (not necessarily the entry before it) does not have
-       branch = 0, or more than one with branch = 1
+       with branch = 0, a projection entry with branch = 1 that has no earlier
+       projection entry, or whose previous projection entry (not necessarily the
+       entry before it) does not have branch = 0, or more than one with
+       branch = 1
    * - 6
      - a pass would read and write one macro: a filter entry whose out[3] equals
        sel[3] (act not 0) or pred[3] (PRED, NPRED); or any entry whose sel and
@@ -370,7 +378,8 @@ pulses once, when the packet's last beat or the load's last beat is taken. Its
 1,024 load beats are still accepted and discarded, so the next config packet in
 the stream then starts a batch normally. A load beat that arrives when a config
 packet is expected (ingest_tuser = 0 in the header position) is discarded and
-counts as the start of a rejected batch of 1,024 beats (code 1).
+counts as the start of a rejected batch of 1,024 beats (code 1), and sb_irq
+pulses when its 1,024th beat is taken.
 
 The block gives no error code at its ports; the table above is for the host's
 own checks.
@@ -400,7 +409,9 @@ without running, and that entry's ``out`` slot is tagged constant with the
 vector's value. A program whose chain has no entry with chain_end = 1 ends its
 chain at the last entry. A projection entry inside the skipped range is passed
 over as well, and if the range ends on a projection entry no slot is tagged; a
-compiler never emits either, and the bench does not test them.
+compiler never emits either, and the bench does not test them. In a chain,
+every entry after the first has the same act, 1 or 2, and reads the previous
+entry's out as sel. A compiler ends a chain where the operator changes.
 
 A projection pass writes the value of each active row into the partial outputs
 and leaves the selection store as it is. The two branches of a CASE are two
@@ -426,12 +437,12 @@ Drain and egress beats
      - 1 on a = 255
      - partial outputs of rows 8a to 8a+7; row 8a+k in bits 32k+31 to 32k
 
-A row that no projection pass of the batch wrote has an unspecified partial
-output (the previous contents of the bank).
+A row that no projection pass of the batch wrote keeps the bank's previous
+contents.
 
-With egress_tready held high the drain sends three beats in every seven cycles,
-so a batch leaves in about 620 cycles, within the 1,024 cycles of the next
-batch's load.
+With egress_tready held high the drain sends the eight selection beats one every
+four cycles and the partial-output beats three in every seven cycles, so a batch
+leaves in 628 cycles, within the 1,024 cycles of the next batch's load.
 
 Reset
 ~~~~~
@@ -441,11 +452,13 @@ plan). From the first cycle after rst_n is sampled low, and until every
 partition has left reset, ingest_tready, egress_tvalid, sb_done and sb_irq are
 low. In the cycle in which rst_n first goes low they still show the state
 before the reset, because rst_n is registered at the port like every other
-input. A reset ends the batch in progress,
+input. ingest_tready is high from the fourth clock edge after the first edge
+that samples rst_n high. A reset ends the batch in progress,
 whatever its phase: the program table, the constant tags, every queue and the
 egress and ingest handshakes are cleared. A beat that was offered but not taken is
 lost, and the host starts again with a config packet. The contents of the column
-banks, the selection macros and the partial-output banks are kept.
+banks, the selection macros and the partial-output banks are kept. A row that
+the interrupted pass was writing holds its old or its new value.
 
 Each partition takes the reset at its own rst_n port. The control outputs below
 are 0 or 1 in every cycle from the one given, whatever state the flops and SRAMs
@@ -481,7 +494,8 @@ Timing of the figures
 A pass starts when the sequencer sends its descriptor to the merge unit. With no
 drain pending, the first pass starts ``START_DELAY`` cycles after the last load
 beat is taken, and after the last pass of a batch the first egress beat is valid
-``DRAIN_DELAY`` cycles after its last write (both in ``sce_pkg``). The bench takes
+``DRAIN_DELAY`` cycles after its last write. START_DELAY is 2 cycles and
+DRAIN_DELAY 9 (``sce_pkg``). The bench takes
 a pass's cycles, from its start to its last write, as the time from the last load
 beat to the first egress beat less these two constants, for a one-entry program.
 

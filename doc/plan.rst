@@ -133,7 +133,8 @@ words round-robin over the slices, one macro read a cycle, and every pass starts
 its round at slice 0.
 
 The latency is fixed by the design: 21 cycles for a one-column filter, 20 for a
-two-column pass and 16 for a projection, from the pass start to its last write
+two-column filter and 16 for a projection, with one column or two, from the pass
+start to its last write
 (``FILTER_PASS_LATENCY``, ``TWOCOL_PASS_LATENCY`` and ``PROJECT_PASS_LATENCY``
 in ``sce_pkg``). The testbench holds the fully active passes to these figures
 exactly, so a change that costs a cycle anywhere in the pass shows.
@@ -153,8 +154,9 @@ Clocks, resets and modes
 
 - One clock, ``clk``: 1.0 ns in mode ``func`` and 10 ns in mode ``shift``.
 - ``rst_n`` is registered twice at the top, and the second stage resets the top's
-  logic and drives each partition's rst_n port, where one more register takes
-  it. Every flop resets synchronously. A reset of four cycles reaches every flop:
+  logic and drives each partition's rst_n port. The slice registers its rst_n
+  port once more, and the merge unit uses its port directly. Every flop resets
+  synchronously. A reset of four cycles reaches every flop:
   the slice's clock gate is opened by its enable register one cycle after the
   slice's reset stage is low, so the gated flops see the reset on the second and
   later cycles, and two more cycles are margin.

@@ -39,8 +39,10 @@ module sce_top_drain
 
   // A read is issued only when its beat has a place in the output register or
   // the FIFO. A place comes back seven cycles after its read, so three places
-  // send three beats in seven cycles. A drain then takes about 640 cycles,
-  // which the next batch's config packet and 1,024 load beats cover.
+  // send three beats in seven cycles. The eight selection beats come one every
+  // four cycles, since each is four reads of the selection macro. A drain then
+  // takes 628 cycles from the first beat valid to the last, which the next
+  // batch's config packet and 1,024 load beats cover.
   localparam int CAPACITY = 3;
   localparam int FIFO_DEPTH = CAPACITY - 1;
 
