@@ -6,6 +6,7 @@ module sce_tb;
   // BENCH LIMITS
   localparam int BATCH_BEATS = SEL_BEATS + POUT_BEATS;
   localparam int STALL_LIMIT = 10000;    // cycles with no transfer on either stream
+  localparam int HOLD_AFTER_LOAD = 1000; // cycles the backpressure stall outlasts its load
   localparam int IDLE_CYCLES = 1000;     // quiet window after the last expected beat
   localparam int DONE_WINDOW = 2;        // cycles from the beat taken to sb_done or sb_irq
   localparam int ERROR_LIMIT = 10;
@@ -76,6 +77,8 @@ module sce_tb;
     int          last_load_beat;
     int          count;
     logic [63:0] entry;                  // entry 0
+    int          reject_code;            // 0 for an accepted batch
+    int          check_end;              // beat whose taking raises sb_irq
   } batch_t;
   batch_t batches[$];
 
@@ -96,7 +99,9 @@ module sce_tb;
   bit  egress_stalled = 1'b0;
   logic [257:0] stalled_beat;
   bit  ready_hold = 1'b0;                // egress_tready forced low
-  int  hold_until_beat = -1;             // ingest beat that ends the hold
+  int  hold_after = 0;
+  int  hold_until_beat = -1;             // ingest beat, then hold_after cycles
+  int  hold_end = -1;                    // cycle that ends the hold
 
   int  irq_count = 0;
   int  done_count = 0;
@@ -105,8 +110,14 @@ module sce_tb;
   bit  last_irq = 1'b0;
   bit  last_done = 1'b0;
 
+  int  irq_taken[$];                     // cycles of rejected ends still owed an sb_irq
+  int  irq_batch[$];
+  bit  irq_late = 1'b0;                  // the first of them is already reported
+  int  quiet_until = -1;                 // last cycle that surely precedes the drain's start
+  int  quiet_from = 0;
+  int  quiet_batch = -1;
+
   int  last_progress = 0;
-  int  last_boundary = -1000;            // cycle of the last packet or load end taken
   int  idle_left = -1;
 
   // RESET POINTS
@@ -296,6 +307,43 @@ module sce_tb;
     $fclose(file);
   endtask
 
+  // Each line gives a rejected batch, the beat that ends its config packet or
+  // load, and the code.
+  task automatic read_rejections(string path);
+    int    file;
+    int    line_number;
+    string line;
+    string words[$];
+    int    batch;
+    int    beat;
+    int    code;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      abort($sformatf("cannot open %s", path));
+    end
+    line_number = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      if (is_comment(line)) begin
+        continue;
+      end
+      split(line, words);
+      if (words.size() != 3 || $sscanf(words[0], "%d", batch) != 1 || $sscanf(words[1], "%d", beat) != 1
+          || $sscanf(words[2], "%d", code) != 1 || code < 1 || code > 7) begin
+        abort($sformatf("%s line %0d: expected a batch, a beat and a code", path, line_number));
+      end
+      if (batch < 0 || batch >= batches.size()
+          || beat != batches[batch].packet_end && beat != batches[batch].last_load_beat) begin
+        abort($sformatf("%s line %0d: beat %0d ends neither the packet nor the load of batch %0d", path,
+                        line_number, beat, batch));
+      end
+      batches[batch].reject_code = code;
+      batches[batch].check_end = beat;
+    end
+    $fclose(file);
+  endtask
+
   // A packet has 1 + ceil(count / 4) beats whatever its checks find, and a
   // load beat in the header position opens a rejected batch of LOAD_BEATS.
   task automatic find_batches();
@@ -306,6 +354,8 @@ module sce_tb;
     while (index < ingest_beats.size()) begin
       batch.count = 0;
       batch.entry = '0;
+      batch.reject_code = 0;
+      batch.check_end = -1;
       if (ingest_beats[index][257]) begin
         batch.count = int'(ingest_beats[index][12:8]);
         batch.packet_end = index + (batch.count + 3) / 4;
@@ -384,6 +434,7 @@ module sce_tb;
     read_counts({cases_dir, "/", case_name, ".cnt"});
     find_batches();
     read_pass_times({cases_dir, "/", case_name, ".pass"});
+    read_rejections({cases_dir, "/", case_name, ".irq"});
     $display("test %s case %s seed %0d: %0d ingest beats in %0d batches, %0d egress beats, %0d irqs, %0d dones, %0d timed passes (%s)",
              test_name, case_name, seed, ingest_beats.size(), batches.size(), expected_beats.size(),
              expected_irqs, expected_dones, held_cycles.num(), revision);
@@ -420,12 +471,15 @@ module sce_tb;
     end
 
     // backpressure across the second batch's load
+    // The stall outlasts that load, so the header that follows it waits behind
+    // a drain that can't move.
     if (test_name == "backpressure") begin
       if (batches.size() < 2) begin
         abort("backpressure: the case needs two batches");
       end
       ready_hold = 1'b1;
       hold_until_beat = batches[1].last_load_beat;
+      hold_after = HOLD_AFTER_LOAD;
     end
 
     // reset points
@@ -538,6 +592,10 @@ module sce_tb;
     end
 
     // egress
+    if (hold_end >= 0 && cycle >= hold_end) begin
+      ready_hold = 1'b0;
+      hold_end = -1;
+    end
     if (idle_left >= 0) begin
       egress_tready = 1'b1;
     end else if (ready_hold) begin
@@ -581,6 +639,10 @@ module sce_tb;
       done_wait = 0;
       last_irq = 1'b0;
       last_done = 1'b0;
+      irq_taken.delete();
+      irq_batch.delete();
+      irq_late = 1'b0;
+      quiet_until = -1;
       measure_batch = -1;
       last_progress = cycle;
       judging = 1'b1;
@@ -627,9 +689,22 @@ module sce_tb;
       if (last_irq) begin
         fail("sb_irq high for more than one cycle");
       end
-      if (cycle - last_boundary > DONE_WINDOW) begin
-        fail($sformatf("sb_irq %0d cycles after the last end of a packet or a load", cycle - last_boundary));
+      if (irq_taken.size() == 0 || irq_taken[0] >= cycle) begin
+        fail("sb_irq with no rejected packet or load taken before it");
+      end else begin
+        if (irq_late) begin
+          $display("cycle %0d: the late sb_irq of batch %0d, %0d cycles after its beat was taken", cycle,
+                   irq_batch[0], cycle - irq_taken[0]);
+        end
+        void'(irq_taken.pop_front());
+        void'(irq_batch.pop_front());
+        irq_late = 1'b0;
       end
+    end
+    if (irq_taken.size() > 0 && !irq_late && cycle - irq_taken[0] > DONE_WINDOW) begin
+      fail($sformatf("no sb_irq within %0d cycles of ingest beat %0d, which ends rejected batch %0d (code %0d)",
+                     DONE_WINDOW, batches[irq_batch[0]].check_end, irq_batch[0], batches[irq_batch[0]].reject_code));
+      irq_late = 1'b1;
     end
     if (sb_done === 1'b1) begin
       done_count++;
@@ -690,9 +765,19 @@ module sce_tb;
   endtask
 
   task automatic take_ingest();
+    if (cycle <= quiet_until) begin
+      fail($sformatf("ingest beat %0d taken %0d cycles after the last load beat of batch %0d, before its drain can have started",
+                     ingest_index, cycle - quiet_from, quiet_batch));
+    end
     foreach (batches[index]) begin
-      if (batches[index].packet_end == ingest_index || batches[index].last_load_beat == ingest_index) begin
-        last_boundary = cycle;
+      if (batches[index].reject_code != 0 && batches[index].check_end == ingest_index) begin
+        irq_taken.push_back(cycle);
+        irq_batch.push_back(index);
+      end
+      if (batches[index].reject_code == 0 && batches[index].last_load_beat == ingest_index) begin
+        quiet_batch = index;
+        quiet_from = cycle;
+        quiet_until = cycle + drain_floor(batches[index]);
       end
       if (batches[index].last_load_beat == ingest_index
           && (index == filter_batch || index == project_batch || index == twocol_batch
@@ -705,7 +790,7 @@ module sce_tb;
       end
     end
     if (ingest_index == hold_until_beat) begin
-      ready_hold = 1'b0;
+      hold_end = cycle + hold_after;
       hold_until_beat = -1;
     end
     if (!reset_done && ingest_index == reset_beat) begin
@@ -748,6 +833,20 @@ module sce_tb;
     end
     egress_index++;
   endtask
+
+  // HEADER AFTER A LOAD
+  // The drain's start is internal and the bench keeps to the ports, so that it
+  // runs unchanged on netlists. It holds a lower bound of that start instead: the
+  // first pass starts START_DELAY cycles after the last load beat at the
+  // earliest, and a first entry over every row then issues LANES rows a cycle in
+  // each slice. A beat taken within the bound is early for certain, but a block
+  // that waits for part of the pass only is not caught.
+  function automatic int drain_floor(batch_t batch);
+    if (batch.entry[25:24] == ACT_ALL) begin
+      return START_DELAY + SLICE_ROWS / LANES;
+    end
+    return START_DELAY;
+  endfunction
 
   task automatic record_figure(int cycles);
     if (measure_batch == filter_batch) begin
