@@ -51,8 +51,6 @@ module sce_top_ingest
   logic         beat_user;
   logic         beat_last;
   logic         beat_taken;
-  logic         beat_stall;
-  logic         beat_use;
 
   assign beat_taken = ingest_tvalid && ingest_tready;
 
@@ -60,7 +58,7 @@ module sce_top_ingest
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= beat_taken || beat_stall;
+      beat_valid <= beat_taken;
     end
   end
 
@@ -71,11 +69,6 @@ module sce_top_ingest
       beat_last <= ingest_tlast;
     end
   end
-
-  // A header waits in the ingest register while the previous batch still owns
-  // the program table.
-  assign beat_stall = beat_valid && phase == EXPECT_HEADER && batch_busy;
-  assign beat_use = beat_valid && !beat_stall;
 
   // HEADER CHECKS
   logic [4:0] count_field;
@@ -172,7 +165,7 @@ module sce_top_ingest
   assign rejected = config_error || check_error || load_error;
   assign load_last = load_beat == 10'(LOAD_BEATS - 1);
   assign load_beat_error = beat_user || beat_last != load_last;
-  assign load_write = beat_use && phase == EXPECT_LOAD && !rejected && !load_beat_error;
+  assign load_write = beat_valid && phase == EXPECT_LOAD && !rejected && !load_beat_error;
 
   // TRACKER NEXT STATE
   logic [2:0] entry_beat_next;
@@ -194,7 +187,7 @@ module sce_top_ingest
     load_error_next = load_error;
     load_irq = 1'b0;
     loaded_next = 1'b0;
-    if (beat_use) begin
+    if (beat_valid) begin
       unique case (phase)
         EXPECT_HEADER: begin
           entry_beat_next = '0;
@@ -261,12 +254,12 @@ module sce_top_ingest
       load_beat <= load_beat_next;
       check_error <= check_error_next;
       load_error <= load_error_next;
-      if (beat_use && phase == EXPECT_HEADER) begin
+      if (beat_valid && phase == EXPECT_HEADER) begin
         config_error <= 1'b0;
       end else if (check_error) begin
         config_error <= 1'b1;
       end
-      if (beat_use && phase == EXPECT_HEADER) begin
+      if (beat_valid && phase == EXPECT_HEADER) begin
         config_reported <= packet_irq;
       end else if (packet_irq) begin
         config_reported <= 1'b1;
@@ -290,22 +283,22 @@ module sce_top_ingest
       header_count <= '0;
       seen_branch0 <= 1'b0;
       seen_branch1 <= 1'b0;
-    end else if (beat_use && phase == EXPECT_HEADER) begin
+    end else if (beat_valid && phase == EXPECT_HEADER) begin
       header_count <= count_field;
       seen_branch0 <= 1'b0;
       seen_branch1 <= 1'b0;
-    end else if (beat_use && phase == EXPECT_ENTRIES) begin
+    end else if (beat_valid && phase == EXPECT_ENTRIES) begin
       seen_branch0 <= branch0_next;
       seen_branch1 <= branch1_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_use && phase == EXPECT_HEADER) begin
+    if (beat_valid && phase == EXPECT_HEADER) begin
       header_final <= beat_data[19:16];
       entry_last <= 3'(body_beats - 6'd1);
       entries_left <= count_field;
-    end else if (beat_use && phase == EXPECT_ENTRIES) begin
+    end else if (beat_valid && phase == EXPECT_ENTRIES) begin
       entries_left <= entries_left - 5'd4;
     end
   end
@@ -314,16 +307,16 @@ module sce_top_ingest
   // register to keep the count compare off the check path.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      if (beat_use && phase == EXPECT_HEADER) begin
+      if (beat_valid && phase == EXPECT_HEADER) begin
         entry_used[m] <= count_field > 5'(m);
-      end else if (beat_use && phase == EXPECT_ENTRIES) begin
+      end else if (beat_valid && phase == EXPECT_ENTRIES) begin
         entry_used[m] <= entries_left > 5'(m + 4);
       end
     end
   end
 
   // PROGRAM WRITES
-  assign entries_write = beat_use && phase == EXPECT_ENTRIES && !entry_beat[2];
+  assign entries_write = beat_valid && phase == EXPECT_ENTRIES && !entry_beat[2];
   assign entries_beat = entry_beat[1:0];
   assign entries_data = beat_data;
 
@@ -366,21 +359,31 @@ module sce_top_ingest
   end
 
   // READY
-  // The ready register falls in the cycle after the last beat of a batch is
-  // seen here, so at most one more beat (the next header) is taken, and it
-  // waits in the ingest register. It and sb_irq are cleared by rst_n at the
-  // port, two cycles ahead of the logic behind them, so that they are low from
-  // the cycle after rst_n falls.
+  // The ready register looks at the beat being taken at the port as well as
+  // the one in the ingest register, so that it is low from the cycle after an
+  // accepted batch's last load beat is taken until its drain starts, and no
+  // header waits here. It and sb_irq are cleared by rst_n at the port, two
+  // cycles ahead of the logic behind them, so that they are low from the cycle
+  // after rst_n falls.
+  logic load_end_taken;                  // an accepted batch's last load beat is taken now
+
+  assign load_end_taken = beat_taken
+                       && phase_next == EXPECT_LOAD
+                       && load_beat_next == 10'(LOAD_BEATS - 1)
+                       && !(config_error || check_error || load_error_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
       ingest_tready <= 1'b0;
     end else begin
-      ingest_tready <= ports_ready && !(phase_next == EXPECT_HEADER && (batch_busy || loaded_next));
+      ingest_tready <= ports_ready
+                    && !load_end_taken
+                    && !(phase_next == EXPECT_HEADER && (batch_busy || loaded_next));
     end
   end
 
   // ASSERTIONS
-  a_no_overrun: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(ingest_tready && beat_stall))
-    else $error("ingest ready while a header waits in the ingest register");
+  a_header_waits: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(beat_valid && phase == EXPECT_HEADER && batch_busy))
+    else $error("a beat was taken before the loaded batch's drain started");
 
 endmodule
