@@ -14,9 +14,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# Sign-off's own extraction read hold 20 ps worse than the flow's on a port path, and flat timing
-# reads a block's hold a few ps worse again, so hold is repaired to 25 ps.
-export HOLD_SLACK_MARGIN = 0.025
+# Hold is repaired to 25 ps (the value is in the Liberty's unit, ps) after the clock tree and at global
+# route, because routing, sign-off's extraction and flat timing all read hold lower than those estimates.
+# About half of the margin is left at sign-off.
+export HOLD_SLACK_MARGIN = 25
 export SDC_FILE = $(PROJECT_DIR)/constraints/sce_slice.sdc
 
 # FLOORPLAN

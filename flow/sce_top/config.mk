@@ -17,7 +17,8 @@ export ADDITIONAL_GDS = $(PARTITION_GDS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_FAST_LIBS)
-export HOLD_SLACK_MARGIN = 0.025
+# Hold is repaired to 25 ps, in ps as for the partitions.
+export HOLD_SLACK_MARGIN = 25
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/sce_top/floorplan.tcl
