@@ -1026,13 +1026,17 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # The incremental router also takes the wires off every net whose cells changed threshold voltage.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr rerouted
+proc unwired_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr count
+        }
     }
+    return $count
 }
+set rerouted [unwired_nets]
 puts "eco: $rerouted nets to route again"
 
 set route_layers [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
@@ -1040,8 +1044,9 @@ detailed_route -output_drc $::env(REPORTS)/eco_b0_route_drc.rpt {*}$route_layers
 
 # ROUTED TIMING
 # The global-route estimate above read setup 20 to 30 ps worse than the extracted wires, and not on the
-# same paths, so the last threshold swaps are chosen on the extracted wires. Every threshold voltage of a
-# cell has the same pins, so the routing stands as it is.
+# same paths, so the last threshold swaps are chosen on the extracted wires. A threshold swap keeps the
+# pins, but the repair can also resize a cell to keep hold where a swap took it, so the swaps run in an
+# incremental session and the nets that lose their wires in it are routed again.
 proc read_extraction {} {
     set spef $::env(REPORTS)/eco_b0.spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -1054,7 +1059,15 @@ puts "eco: routed"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_MARGIN)
+global_route -end_incremental
+set unwired [unwired_nets]
+puts "eco: $unwired nets to route again after the threshold swaps"
+if {$unwired > 0} {
+    detailed_route -output_drc $::env(REPORTS)/eco_b0_route_drc.rpt {*}$route_layers -verbose 1
+    incr rerouted $unwired
+}
 read_extraction
 puts "eco: routed, after threshold swaps"
 report_worst_slack -max -digits 1
