@@ -123,6 +123,8 @@ $(sce_merge_b0_DIR)/signoff/final.def: $(sce_merge_b0_RESULTS)/6_final.odb flow/
 	ODB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 	cp $(sce_merge_b0_RESULTS)/6_final.gds $(sce_merge_b0_DIR)/signoff/final.gds
 
+$(sce_merge_b0_DIR)/signoff/final.gds: $(sce_merge_b0_DIR)/signoff/final.def ;
+
 # The start of the sign-off command's frozen check.
 $(sce_merge_b0_DIR)/signoff/a0.def: $(ECO_B0_A0_RESULTS)/6_final.odb flow/write_def.tcl
 	@mkdir -p $(@D)

@@ -217,6 +217,8 @@ $$($(1)_DIR)/signoff/final.def: $$($(1)_RESULTS)/6_final.odb flow/write_def.tcl
 	@mkdir -p $$(@D)
 	ODB=$$< DEF=$$@ $(PNR_RUN) flow/write_def.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
 	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_DIR)/signoff/final.gds
+
+$$($(1)_DIR)/signoff/final.gds: $$($(1)_DIR)/signoff/final.def ;
 endef
 
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call partition_flow,$(partition))))
