@@ -37,23 +37,29 @@ PARTITION_GDS := $(foreach partition,$(TOP_PARTITIONS),$(BUILD_DIR)/$(partition)
 PARTITION_VIEW_FILES := $(PARTITION_LEFS) $(foreach partition,$(TOP_PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(partition)/views/$(partition)_$(corner).lib))
 TOP_LIBERTY := $(filter-out %fakeram7_256x32.lib,$(SYNTH_LIBERTY)) $(TOP_LIB_DIR)/fakeram_256x64.lib $(PARTITION_LIBS)
 
+# The timing model writer drops the full adder's arc from CON to SN, which the top's own adders put on
+# the worst path from egress_tready (its model read 10.6 ps less setup than flat timing), so the top's
+# own logic is built without full adder cells.
+TOP_LAYOUT_DONT_USE := $(LAYOUT_DONT_USE) FAx1_ASAP7*
+TOP_SYNTH_DONT_USE := $(SYNTH_DONT_USE) FAx1_ASAP7*
+
 TOP_LAYOUT_THREADS := 8
 sce_top_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/sce_top/config.mk) WORK_HOME=$(abspath $(sce_top_DIR)) \
     PARTITION_LEFS="$(abspath $(PARTITION_LEFS))" PARTITION_LIBS="$(abspath $(PARTITION_LIBS))" \
     PARTITION_FAST_LIBS="$(abspath $(PARTITION_FAST_LIBS))" PARTITION_GDS="$(abspath $(PARTITION_GDS))" \
-    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_LAYOUT_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_LAYOUT_THREADS) DONT_USE_CELLS="$(TOP_LAYOUT_DONT_USE)" \
     CTS_ARGS="$(TOP_CTS_ARGS)"
 
 # SYNTHESIS
 # The partitions are cells of their slow Liberty here, so the top's netlist holds only its own logic.
 $(sce_top_DIR)/stamps/synth.sha: $(PARTITION_VIEW_FILES) FORCE
-	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(sce_top_KEEP)" $(sce_top_RTL) constraints/sce_top.sdc $(SYNTH_SCRIPT) $(TOP_LIBERTY)
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(sce_top_KEEP) $(TOP_SYNTH_DONT_USE)" $(sce_top_RTL) constraints/sce_top.sdc $(SYNTH_SCRIPT) $(TOP_LIBERTY)
 
 $(sce_top_DIR)/synth/sce_top.v: $(sce_top_DIR)/stamps/synth.sha
 	@mkdir -p $(@D)
 	SYNTH_TOP=sce_top SYNTH_OUT=$(@D) SYNTH_RTL="$(sce_top_RTL)" SYNTH_SDC=constraints/sce_top.sdc SYNTH_KEEP_MODULES="$(sce_top_KEEP)" \
-	SYNTH_LIBERTY="$(TOP_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=/opt/signoff \
+	SYNTH_LIBERTY="$(TOP_LIBERTY)" SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=/opt/signoff \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 
