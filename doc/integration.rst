@@ -114,18 +114,18 @@ insertion delay that each partition's view gives behind its pin. There is no
 divider and no second clock. Shift uses the same pin at 10 ns.
 
 Insertion delay from the clk pin, from the clock report of ``make
-flat-timing-b0`` in the B0 whole runs (run record 029), over all 26,471
-registers of the chip:
+flat-timing-b0`` on the layout of commit 7555dff (run record 034), over all
+26,471 registers of the chip:
 
 ======  =========================  =========================  ==========
 corner  early, min to max (mean)   late, min to max (mean)    skew, late
 ======  =========================  =========================  ==========
-SS      405.5 to 441.4 ps (417.2)  471.5 to 504.2 ps (485.4)  32.7 ps
-FF      226.3 to 250.2 ps (236.3)  259.5 to 287.7 ps (273.1)  28.2 ps
+SS      368.2 to 409.9 ps (382.5)  430.1 to 469.2 ps (446.3)  39.2 ps
+FF      207.4 to 233.2 ps (216.6)  238.6 to 271.0 ps (251.1)  32.4 ps
 ======  =========================  =========================  ==========
 
-A0 has the same tree less the two pointer flops of B0, and run record 021 gives
-the same skew over its 26,469 registers.
+A0 has the same tree less the two pointer flops of B0, and its clock report
+gives the same skew over its 26,469 registers.
 
 The port budgets count from the mean arrival at the top's own 3,041 registers,
 taken midway between early and late. The top's whole runs (run records 027 and
@@ -216,10 +216,10 @@ the only timing exception, and sign-off holds the slew of its tree to the limit
 in both modes, but sign-off times no path from scan_en. ``make scan-en-timing``
 times them flat in the A0 top with the shift mode's hand-off SDC and scan_en
 left free, against the 10 ns shift clock and the test ports' budget (4.0 ns
-outside, 0 ps minimum). In the release build of b5dd790 (run record 033)
-setup has +3,375.6 ps at SS, through about 2.4 ns of buffer tree to the merge
-unit's bank clock gates. Hold fails at FF by 17.4 ps and 16.5 ps on two scan
-enables in slice 1 (``g_lane[2].u_lane.alu_y[19]`` and ``alu_x[20]``), which
+outside, 0 ps minimum). In the layout of commit 7555dff (run record 034)
+setup has +2,905.1 ps at SS, worst at a bank clock gate of slice 0. Hold fails
+at FF by 14.7 ps and 14.1 ps on two scan enables in slice 1
+(``g_lane[2].u_lane.alu_y[19]`` and ``alu_x[20]``), which
 the flow never repaired because the enable was held during repair. The chip
 must therefore change scan_en at least 20 ps after the clock edge at the
 block's port reference, and only in a shift cycle (10 ns), with the clock

@@ -1,0 +1,122 @@
+Ingest ready after the last load beat, and the hold margin in ps
+================================================================
+
+Two changes needed a new layout of every level: a fix of the top's ingest
+ready, which A0 and B0 share, and a hold repair margin that had been given in
+the wrong unit. Both went into one layout, at commit 7555dff.
+
+Ingest ready
+------------
+
+The ready register was computed from the beat in the ingest register, one beat
+behind the port. In the cycle after an accepted batch's 1,024th load beat was
+taken, ready was therefore still high, and the next header was taken before the
+batch's drain had started. It then waited in the ingest register until the
+drain started, and a rejected header's sb_irq came 90 cycles late, or 2,149
+cycles behind a drain stalled by egress_tready. The interface note allows
+neither.
+
+The ready register now also looks at the beat being taken at the port, and
+falls in the next cycle when that beat is an accepted batch's last load beat.
+The loaded and busy terms keep it low until the drain starts. No beat can wait
+in the ingest register any more, so its stall path went, and an assertion
+holds that no beat reaches it while the loaded batch has not started its
+drain. The top's synthesized netlist lost 108 cells.
+
+The top testbench now checks in every run that no ingest beat is taken within
+a lower bound of the drain's start after an accepted batch's last load beat,
+and that each rejected batch's sb_irq comes within two cycles of its ending
+beat (a new file for each case lists those beats). The backpressure case grew
+from two to seven batches, with count-0 headers right after an accepted batch,
+behind the stalled drain and alone, a 16-entry program and a one-entry
+projection right after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - top bench, 12 runs
+   * - before the fix (a200e6d)
+     - 8 runs fail, for example ``ingest beat 2052 taken 1 cycles after the last
+       load beat of batch 1, before its drain can have started`` and ``no sb_irq
+       within 2 cycles of ingest beat 2052, which ends rejected batch 2 (code 2)``
+   * - after the fix (5eaa967)
+     - every run passes; coverage 99.6% of lines and 99.3% of branches
+
+The bound on the drain's start is loose: START_DELAY cycles, or START_DELAY plus
+SLICE_ROWS / LANES (66 cycles) when entry 0 covers every row. The mended RTL
+takes the next header 91 cycles or more after the last load beat. An RTL that
+waited for only part of the pass would still pass this check.
+
+Hold margin
+-----------
+
+HOLD_SLACK_MARGIN reaches the repair unchanged, in the Liberty's time unit, and
+the ASAP7 Liberty counts in ps. The value 0.025 was therefore a margin of
+0.025 ps, not the 25 ps that the comment beside it stated. It is now 25 at the
+slice, the merge unit and the top.
+
+Trial layouts from the fixed RTL, each level judged by the sign-off command's
+slack check alone (``--only slack,electrical``, own ``--out``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.0 (run record 033), setup / hold
+     - margin 25 ps, setup / hold
+     - hold buffers, release / margin 25
+   * - sce_slice
+     - +81.8 / +3.8 ps
+     - +83.0 / +12.0 ps
+     - 1,350 / 3,524
+   * - sce_merge
+     - +45.1 / +0.33 ps
+     - +48.0 / +16.3 ps
+     - 4,376 / 9,098
+   * - sce_top
+     - +80.1 / +10.8 ps
+     - +70.4 / +14.2 ps
+     - 2,619 / 3,973
+   * - flat, SS setup / FF hold
+     - +37.4 / +5.3 ps
+     - +38.2 / +13.0 ps
+     - -
+
+Routing stayed clean at every level. The repair reaches 25 ps on its own
+estimates, but after detailed routing the flow reads +14 ps at the slice and
+the merge unit, and sign-off's extraction about the same. The slice's worst
+hold is now into its bank inputs (``load_data_q`` to the SRAM data pins).
+
+A margin of 40 ps was tried on the slice and the merge unit. It left the slice's
+hold into its bank inputs at +21.2 ps at sign-off, cost the slice 9 ps of setup
+(+73.8 ps) and the merge unit 11 ps at the flow's last report, and put 7,488 and
+17,914 hold buffers into them. The margin stays at 25 ps, and the README lists
+the guard band that is left after routing.
+
+B0 ECO
+------
+
+On the new A0 merge unit the ECO's last setup repair, on the extracted wires,
+also resized two cells to keep hold, whose pins then moved, and extraction
+stopped on an open net (RCX-0577). The threshold swaps now run in an
+incremental global-route session, and the nets that lose their wires there are
+routed again: 112 nets in this layout. The ECO then added 152 cells and moved
+none, with no routing violation, and the command's frozen, equiv, placement and
+goals checks passed on it (52 placement changes allowed).
+
+The top's timing model
+----------------------
+
+With the new margin the worst setup path from egress_tready ran through two of
+the top's full adders, from one adder's CON output to its SN output. The timing
+model writer leaves that output-to-output arc out, so the A0 and B0 models gave
+egress_tready 17.23 ps of setup where flat timing reads 27.84 ps, and ``make
+handoff-compare`` failed (10.61 ps against 2 ps). Disabling the arc in a flat
+session gave exactly the model's figure. The top's own logic is now built
+without FAx1 cells. Its model then matched flat timing within 0.86 ps at every
+corner and mode of A0 and B0, and the slack check read +73.0 ps of setup and
++22.3 ps of hold at the A0 and the B0 top.
+
+A new build folder also showed that ``make handoff`` asked for the sign-off GDS
+files by name with no rule for them. They are now targets of their own.
