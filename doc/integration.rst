@@ -10,13 +10,13 @@ so the chip sees the same outline, pins and grid in both revisions. Behaviour
 at the ports is specified in the interface note (*Ecossaise-SCE interface*) and
 the design behind it in the implementation plan.
 
-Positions and layers below are read from the routed layout that ``make layout``
-rebuilt for run record 024, which the A0 and B0 whole sign-off runs of run
-records 027 and 029 judged. Timing figures name their run. Release 1.0
-(commit b5dd790, run record 033) signed off both revisions under the sign-off
-command's release bars with the same sign-off, flat timing and model figures
-as those runs, and its whole A0 and B0 top runs found the committed views equal
-to the ones that its build made.
+Positions and layers below hold for the routed layout of commit 7555dff, whose
+A0 levels passed their whole sign-off runs in run record 034. Outline, pins and
+grid are the same as in release 1.0 (commit b5dd790, run record 033). Timing
+figures name their run. The port margins below were measured on the release
+layout (run record 027) and have not been measured again on the current one,
+whose top has +73.0 ps of setup and +22.3 ps of hold at sign-off against the
+release's +80.1 ps and +10.8 ps.
 
 Outline
 -------
@@ -129,8 +129,9 @@ gives the same skew over its 26,469 registers.
 
 The port budgets count from the mean arrival at the top's own 3,041 registers,
 taken midway between early and late. The top's whole runs (run records 027 and
-029, the same in A0 and B0) give 464.3 ps at SS, 337.8 ps at TT and 264.7 ps at
-FF. The 533 port registers lie within 8.0 ps (SS), 13.8 ps (TT) and 20.0 ps (FF)
+029, the same in A0 and B0) gave 464.3 ps at SS, 337.8 ps at TT and 264.7 ps at
+FF. In the current layout the top's A0 whole run (run record 034) gives 425.2 ps
+at SS, 305.2 ps at TT and 237.2 ps at FF. The 533 port registers lie within 8.0 ps (SS), 13.8 ps (TT) and 20.0 ps (FF)
 of that mean, and the clock slew at the register pins is 30.6 ps at TT.
 
 The chip's tree must therefore clock its own registers that face the block at
@@ -272,22 +273,23 @@ down to the M9 straps must be budgeted apart from it.
 =====================  =====  =========  ================  =====================
 level                  share  at 0.70 V  early, VDD / VSS  sign-off, VDD / VSS
 =====================  =====  =========  ================  =====================
-sce_top grid           2.5%   17.5 mV    0.93% / 0.78%     1.01% / 0.99%
-sce_slice              0.5%   3.5 mV     0.44% / 0.46%     0.073% / 0.077%
+sce_top grid           2.5%   17.5 mV    0.93% / 0.78%     1.01% / 1.00%
+sce_slice              0.5%   3.5 mV     0.44% / 0.46%     0.072% / 0.077%
 sce_merge              0.5%   3.5 mV     0.45% / 0.45%     0.125% / 0.131%
-block, M9 to any cell  3%     21 mV      none              1.14% / 1.12%
+block, M9 to any cell  3%     21 mV      none              1.14% / 1.13%
 =====================  =====  =========  ================  =====================
 
 The early figures are static drops on the first floorplans at TT, the top's from
 run record 005 and the partitions' from run record 012. The sign-off figures
-are the ir checks of the A0 whole runs (run record 027), at each run's
+are the ir checks of the A0 whole runs (run record 034), at each run's
 estimated power, and the block's row adds the top's drop to the merge unit's.
-The B0 merge unit gives 0.110% / 0.131% and the B0 top the same as A0 (run
+B0's ir checks have not been run on the current layout. On the release layout
+the B0 merge unit gave 0.110% / 0.131% and the B0 top the same as A0 (run
 record 029).
 
-The top's whole run estimates 207.63 mW for the whole block, counting each
-slice at 34.83 mW and the merge unit at 46.58 mW (46.65 mW in B0) from their own
-runs (run records 027 and 029). Its activity comes from a simulation without
+The top's whole run estimates 207.8 mW for the whole block, counting each
+slice at 34.89 mW and the merge unit at 46.59 mW from their own runs (run
+record 034). Its activity comes from a simulation without
 cell delays and the SRAMs count at the specification's 3 mW and 5 mW, so this
 is an estimate.
 
@@ -409,10 +411,9 @@ A0 and B0
 ---------
 
 The B0 top is the A0 top's netlist and layout around the B0 merge unit, which
-is an ECO on the routed A0 merge unit (141 cells added, none moved, run record
-021). The make rule of the B0 top stops if the B0 merge unit's LEF differs from
-A0's between its MACRO line and its obstructions. In the build that run record
-029 judged, the two LEFs are the same byte for byte.
+is an ECO on the routed A0 merge unit (152 cells added, none moved, run record
+034). The make rule of the B0 top stops if the B0 merge unit's LEF differs from
+A0's between its MACRO line and its obstructions.
 
 ===============================  ========================  ======================================
 item                             A0                        B0
@@ -421,18 +422,18 @@ outline, pins, grid, keep-out    as above                  the same
 sce_top.lef                      from the A0 top's layout  from the same layout
 sce_top.gds                      A0 merge unit             differs inside the merge unit alone
 chain 19                         2,146 flops               2,148 flops
-top's run, setup SS / hold FF    +80.1 / +10.8 ps (027)    +80.0 / +10.8 ps (029)
-port margins                     as above                  the same, but scan_in hold SS +58.9 ps
-mean clock arrival, port spread  464.3 ps, 20.0 ps         the same
-flat, setup SS / hold FF         +37.4 / +5.3 ps (021)     +9.7 / +5.3 ps (024, 029)
+top's run, setup SS / hold FF    +73.0 / +22.3 ps (034)    +73.0 / +22.3 ps (034, slack check)
+mean clock arrival at SS         425.2 ps (034)            the same
+flat, setup SS / hold FF         +38.2 / +14.1 ps (034)    +9.1 / +14.1 ps (034)
 ===============================  ========================  ======================================
 
 Numbers in parentheses are run records. The two extra flops of chain 19 are the
 arbiter's pointer.
 
-The merge unit's own views change at its ports. Most arcs move by less than
+On the release layout the merge unit's own views changed at its ports in B0.
+Most arcs moved by less than
 1 ps, a few idx outputs toward slices 2 and 3 by up to 42 ps at the edge of
-their tables, and the minimum period on its clock pin grows from 962.6 to
+their tables, and the minimum period on its clock pin grew from 962.6 to
 990.4 ps at SS. These arcs end inside the top, so at the chip's boundary they
 can show only on the scan ports of chains 16 to 19 and in the minimum period
 of the top's clock pin, where the abstract carries one.

@@ -179,3 +179,9 @@ beside it, and at commit 1f6cbdb, with the hand-off, in 12 min 35 s. At commit
 record 033, from a fresh clone with a new empty HOME folder and nothing beside
 it, `.ci/run` passed in 15 min 15 s, and at commit 04cdcb1 (the README of the
 signed-off release), the same way, in 15 min 20 s.
+
+At commit b7054f1 (the ingest fix, the 25 ps hold margin and the ECO's
+reroute), from a fresh clone with an empty HOME, `.ci/run` passed in 12 min,
+with layout trials beside it. At commit a4b95ac (the top without full adders
+and run record 034) it passed in 17 min 1 s, with the top's whole run of run
+record 034 beside it.
