@@ -120,3 +120,127 @@ corner and mode of A0 and B0, and the slack check read +73.0 ps of setup and
 
 A new build folder also showed that ``make handoff`` asked for the sign-off GDS
 files by name with no rule for them. They are now targets of their own.
+
+A0 whole runs
+-------------
+
+``make signoff-clean`` cloned 7555dff into a new folder with an empty build
+folder, with the specification's lock folder linked beside the clone by hand
+(outside the repository), and ran the layout, the command's whole run of each
+A0 level with ``--record``, the project's own checks with their self-tests and
+the B0 ECO. An earlier start at bed394c was stopped during the slice's run,
+when the model-against-flat failure above was found, and nothing of it is used.
+Log make-20261225-135501.log in the clone's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start
+     - time
+     - result
+     - memory peak
+   * - ``make layout``, every level from RTL
+     - 13:55:01
+     - 5 min 28 s
+     - routed, no routing violation
+     - -
+   * - sce_slice
+     - 14:00:29
+     - 5 min 30 s
+     - SIGNOFF PASS, 28 passed
+     - 10.8 GB
+   * - sce_merge, three cores
+     - 14:05:59
+     - 111 min 4 s
+     - SIGNOFF PASS, 28 passed
+     - 51.4 GB (46.5 GB memory, 4.9 GB swap)
+   * - ``make handoff-a0``, then sce_top
+     - 15:57:03
+     - 40 min 21 s
+     - SIGNOFF PASS, 30 passed, rebuilt 5 of 5, levels 2 of 2 (113,787 cells)
+     - -
+   * - own checks and self-tests
+     - 16:37:24
+     - 3 min 29 s
+     - every one passed, every self-test failed as it must
+     - -
+   * - B0 ECO with its scan shift and reset checks
+     - 16:40:53
+     - 7 min 9 s
+     - 152 cells added, none moved, no routing violation; frozen, equiv,
+       placement and goals passed; B0 scan shift and reset checks passed
+     - -
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS
+     - hold FF
+     - mutants, all / control
+     - lines / branches
+     - IR drop
+   * - sce_slice
+     - +83.0 ps
+     - +12.0 ps
+     - 29 of 30 / 17 of 20
+     - 99.2% / 97.4%
+     - 0.077%
+   * - sce_merge
+     - +48.0 ps
+     - +16.3 ps
+     - 27 of 30 / 18 of 20
+     - 100% / 100%
+     - 0.131%
+   * - sce_top
+     - +73.0 ps
+     - +22.3 ps
+     - 26 of 30 / 19 of 20
+     - 99.6% / 99.3%
+     - 1.01%
+
+The survivors are those of release 1.0: slice 0 (all), 90, 96 and 103
+(control); merge unit 15, 16 and 19 (all), 94 and 102 (control); top 3, 20, 25
+and 31 (all), 92 (control). The record check wrote the figures to
+runs/signoff.csv and compared none, as it does with ``--record``.
+
+Flat timing has +38.2 ps of setup at SS in func and +14.1 ps of hold at FF. All
+24 chains shift in the routed netlists, every control output is known after
+reset at every level, the routed partitions are equal to their RTL, and the
+top's models match flat timing at every port within 0.86 ps (slow), 0.60 ps
+(fast) and 0.67 ps (typical), in both modes.
+
+B0
+--
+
+On the build folder of the trials, which held the same layout (the routed
+netlists of every level, the B0 merge unit's included, are the same byte for
+byte as the clean run's), the B0 checks that do not need a whole run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - B0 merge unit, slack and electrical
+     - PASS, setup +24.8 ps, hold +16.2 ps
+   * - B0 top, slack and electrical
+     - PASS, setup +73.0 ps, hold +22.3 ps
+   * - ``make flat-timing-b0``
+     - setup +9.1 ps at SS, hold +14.1 ps at FF
+   * - ``make handoff-compare-b0``
+     - every corner and mode within 2 ps
+   * - B0 scan shift and reset checks
+     - all 4 chains shift, all 43 control outputs known
+
+The whole runs of the B0 merge unit and the B0 top were not run in this
+session: the B0 merge unit's run takes about 165 min alone on the machine, and
+it did not fit after the A0 part. They are the next step, in the A0 part's
+clone at 7555dff.
+
+``make scan-en-timing`` still fails as it must: setup +2,905.1 ps at SS, and
+hold misses by 14.7 ps and 14.1 ps at two slice 1 scan enables at FF.
+
+No ECO script or metal change of the release layout became unneeded: the B0
+ECO script runs on both layouts, and no other patch stands in the tree.

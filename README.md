@@ -23,52 +23,73 @@ IR rest on estimated activity, so those are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| filter pass, one column, fully active | 512/8 + 24 = 88 cycles | 85 | top bench, release run record 033, b5dd790 |
-| projection pass, fully active | 256 + 24 = 280 cycles | 272 | top bench, release run record 033, b5dd790 |
-| clock | 1.0 GHz at SS, func and shift | met at every level of A0 and B0 | whole runs, release run record 033, b5dd790 |
-| setup slack | not negative | slice +81.8 ps, merge +45.1 ps, top +80.1 ps; B0 merge +23.2 ps, B0 top +80.0 ps | release run record 033, b5dd790 |
-| hold slack | not negative | slice +3.8 ps, merge +0.3 ps, top +10.8 ps; B0 merge +0.16 ps, B0 top +10.8 ps | release run record 033, b5dd790 |
-| flat timing, every register | met at SS and FF | setup +37.4 ps (SS func), hold +5.3 ps (FF); B0 setup +9.7 ps | `make flat-timing`, `make flat-timing-b0`, release run record 033, b5dd790 |
-| static IR, sign-off ir check | top 2.5%, partition 0.5% | top 1.01%, slice 0.077%, merge 0.131%; B0 merge 0.131%, B0 top 1.01% (estimates) | whole runs, release run record 033, b5dd790 |
-| cells, synthesis | slice 26,400, merge 102,000, top 18,000 | 13,179, 50,594, 10,819 | `make cell-counts`, run record 031, 0d04a62 |
-| cells, placed and routed | chip about 113,000 placed | slice 15,027 / 16,349, merge 56,608 / 61,189, top 17,568 / 27,101; chip 134,284 placed, 153,686 routed (114,129 synthesized); B0 chip 153,773 routed; 113,878 in the top's levels check, 114,800 in B0's | `make cell-counts`, run record 031, 0d04a62 (the release's routed counts are the same); levels checks, release run record 033, b5dd790 |
-| die at RTL freeze | slice 10,088.2, merge 23,170.4, top 92,768.5 um2 | 10,088, 23,170, 92,768 um2 | goals checks, run record 031, 50364cb |
-| SLVT share, routed | at most 35% | slice 0.9%, merge 6.6%, top's own cells 4.9%, chip 3.9% | `make cell-counts`, run record 031 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 29/17, merge 27/18, top 26/19; B0 merge 26/18, B0 top 26/18 | release run record 033, b5dd790; the benches that the configurations name |
-| coverage, lines and branches | 90% | slice 99.2/97.4%, merge 100/100%, top 99.6/99.3%; B0 merge 100/100%, B0 top 99.6/99.3% | release run record 033, b5dd790 |
-| B0 ECO cells added or moved | at most 250 | 141 added, none moved | the ECO's count, frozen and goals checks, release run record 033, b5dd790 |
+| filter pass, one column, fully active | 512/8 + 24 = 88 cycles | 85 | top bench, run record 034, 7555dff |
+| projection pass, fully active | 256 + 24 = 280 cycles | 272 | top bench, run record 034, 7555dff |
+| clock | 1.0 GHz at SS, func and shift | met at every level of A0 and B0 | A0 whole runs and B0 slack checks, run record 034, 7555dff |
+| setup slack | not negative | slice +83.0 ps, merge +48.0 ps, top +73.0 ps; B0 merge +24.8 ps, B0 top +73.0 ps | A0 whole runs and B0 slack checks, run record 034, 7555dff |
+| hold slack | not negative | slice +12.0 ps, merge +16.3 ps, top +22.3 ps; B0 merge +16.2 ps, B0 top +22.3 ps | A0 whole runs and B0 slack checks, run record 034, 7555dff |
+| flat timing, every register | met at SS and FF | setup +38.2 ps (SS func), hold +14.1 ps (FF); B0 setup +9.1 ps, hold +14.1 ps | `make flat-timing`, `make flat-timing-b0`, run record 034, 7555dff |
+| static IR, sign-off ir check | top 2.5%, partition 0.5% | top 1.01%, slice 0.077%, merge 0.131% (estimates) | A0 whole runs, run record 034, 7555dff; B0 not run at this commit |
+| cells, synthesis | slice 26,400, merge 102,000, top 18,000 | 13,179, 50,594, 10,728 | `make cell-counts`, run record 034, 7555dff |
+| cells, placed and routed | chip about 113,000 placed | slice 15,027 / 18,523, merge 56,608 / 65,810, top 17,509 / 29,246; chip 134,225 placed, 169,148 routed (114,038 synthesized); B0 chip 169,248 routed; 113,787 in the top's levels check | `make cell-counts`, run record 034, 7555dff |
+| die at RTL freeze | slice 10,088.2, merge 23,170.4, top 92,768.5 um2 | 10,088, 23,170, 92,768 um2 | goals checks, run record 034, 7555dff |
+| SLVT share, routed | at most 35% | slice 0.8%, merge 3.9%, top's own cells 4.9%, chip 2.7% | `make cell-counts`, run record 034, 7555dff |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 29/17, merge 27/18, top 26/19 | A0 whole runs, run record 034, 7555dff; B0 not run at this commit |
+| coverage, lines and branches | 90% | slice 99.2/97.4%, merge 100/100%, top 99.6/99.3% | A0 whole runs, run record 034, 7555dff; B0 not run at this commit |
+| B0 ECO cells added or moved | at most 250 | 152 added, none moved | the ECO's count, frozen and goals checks, run record 034, 7555dff |
 
 ## Status
 
-Release 1.0 is commit b5dd790 (run record 033), and it is signed off: every
-level of A0 and B0 ended with SIGNOFF PASS under the command's release bars,
-with every own check of `make signoff` and `make signoff-b0` passing. The A0
-part ran from a fresh clone with an empty build folder, and the B0 part
-continued in that clone's build folder.
+The layout of commit 7555dff (run record 034) fixes the top's ingest ready
+after an accepted batch's last load beat, repairs hold to 25 ps at every level
+and builds the top's own logic without full adders. Its A0 levels ended with
+SIGNOFF PASS in the whole runs of `make signoff-clean`, from a fresh clone with
+an empty build folder, and every own check of `make signoff` passed with its
+self-test, as did the B0 ECO with its scan shift and reset checks.
 
-| level | A0 | B0 |
+B0 has not had its whole runs at this commit. On the same build its ECO added
+152 cells and moved none, the command's frozen, equiv, placement, goals, slack
+and electrical checks passed on the B0 merge unit and its slack and electrical
+checks on the B0 top, and the B0 scan shift, reset, flat timing and
+model-against-flat checks passed. The whole runs of the B0 merge unit (about
+165 min, alone on the machine) and of the B0 top (about 55 min) are still to
+run, with `make signoff-b0-clean` in the A0 run's clone, or on a new machine
+with `make signoff-sce_slice signoff-b0` in a fresh clone of 7555dff.
+
+| level | A0 at 7555dff | B0 at 7555dff |
 |---|---|---|
-| sce_slice | SIGNOFF PASS under the release bars | the A0 slice |
-| sce_merge | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars |
-| sce_top | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars |
+| sce_slice | SIGNOFF PASS, whole run | the A0 slice |
+| sce_merge | SIGNOFF PASS, whole run | whole run not yet run (slack check passed) |
+| sce_top | SIGNOFF PASS, whole run; rebuilt 5 of 5, levels 2 of 2 | whole run not yet run (slack check passed) |
 
-In the release the project's own scan shift, four-state reset, flat timing,
-floorplan, routed equivalence and model-against-flat checks passed for A0 and
-B0, and the B0 ECO added 141 cells and moved none. The top's committed hand-off
-views (`views/`) passed the command's rebuilt check in the release's whole A0
-and B0 top runs.
-`signoff/pending` is empty. Short excerpts of the release's sign-off reports
-are in `signoff/reports/`, and the run history is in `runs/`.
+Release 1.0 (commit b5dd790, run record 033) was signed off at every level of
+A0 and B0 under the command's release bars, but it has the ingest fault and a
+hold margin of 0.025 ps. No release has been cut from the current layout.
+`signoff/pending` is empty. Short excerpts of the A0 whole runs at 7555dff,
+and of release 1.0's B0 whole runs, are in `signoff/reports/`, and the run
+history is in `runs/`.
 
 ## Open
 
-- Hold is thin where a partition's scan_in feeds the first flop of a chain:
-  merge +0.33 ps (B0 +0.16 ps), slice +3.8 ps, against the partitions' own port
-  budgets. At the top those pins are driven by the top's scan wiring, and flat
-  hold is +5.3 ps.
-- B0 setup at the merge unit is +23.2 ps against A0's +45.1 ps, because the A0
+- The whole runs of the B0 merge unit and the B0 top at 7555dff (see Status).
+- Hold is repaired to 25 ps, but routing and sign-off's extraction take part of
+  it. Sign-off reads slice +12.0 ps, merge +16.3 ps and top +22.3 ps (B0 merge
+  +16.2 ps), and flat timing +14.1 ps, so the guard band left after routing is
+  12 to 22 ps, not 25 ps. A 40 ps margin left the slice at +21.2 ps and cost
+  9 ps of its setup (run record 034).
+- B0 setup at the merge unit is +24.8 ps against A0's +48.0 ps, because the A0
   issue logic was timed against a fixed-priority arbiter. A path budget around
   the arbiter in A0 was not tried.
+- The timing model writer leaves out the full adder's arc from CON to SN, so
+  the top's own logic is built without full adders. The partitions' views are
+  written the same way and may also lack such an arc on a port path. Flat
+  timing, which passes, is what covers the partitions' boundaries.
+- The top testbench bounds the drain's start from below (START_DELAY cycles,
+  or 66 when the first entry covers every row), where the RTL takes the next
+  header after 91 cycles or more. A block that waited for part of the pass only
+  would pass. The testbench reports its verdict with `$display`, so the
+  simulator's exit code is 0 on a failed run there. The sign-off command reads
+  the verdict line.
 - Some of the merge unit's pout output buffers stand about 150 um from their
   ports on the south edge. Every pin meets its limit at the top, but a buffer
   near each port would need a new floorplan.
@@ -79,16 +100,18 @@ are in `signoff/reports/`, and the run history is in `runs/`.
   and swap, which `make signoff` provides as root (it adds a swap file) or
   asks for. In the release the B0 merge unit peaked at 61.2 GB (47.1 GB
   memory, 14.1 GB of the 15 GB swap file; run record 033), so the margin on a
-  47 GB machine is under a gigabyte.
-- The chip has 134,284 placed cells against the specification's figure of
-  about 113,000, whose synthesized count (114,129) it matches. The difference
-  is mostly buffers from the timing repair during placement (16,011 more than
-  synthesis, 6,749 of them in the top's own logic). The routed chip has
-  153,686, with the clock trees and the hold and slew repairs.
+  47 GB machine is under a gigabyte. The A0 merge unit's whole run of run
+  record 034 peaked at 51.4 GB (46.5 GB memory, 4.9 GB swap).
+- The chip has 134,225 placed cells against the specification's figure of
+  about 113,000, whose synthesized count (114,038) it matches. The difference
+  is mostly buffers from the timing repair during placement (16,043 more than
+  synthesis, 6,781 of them in the top's own logic). The routed chip has
+  169,148, with the clock trees and the hold and slew repairs, most of the
+  rise since release 1.0 being hold buffers for the 25 ps margin.
 - scan_en is held by case analysis in both modes, so sign-off times none of
   its own paths. The project's flat run of them at the shift clock (`make
-  scan-en-timing`, which fails) has +3,375.6 ps of setup at SS but misses hold
-  by 17.4 ps at two slice 1 flops at FF against the 0 ps minimum budget, so the
+  scan-en-timing`, which fails) has +2,905.1 ps of setup at SS but misses hold
+  by 14.7 ps at two slice 1 flops at FF against the 0 ps minimum budget, so the
   chip must change scan_en at least 20 ps after the clock and only at shift
   speed. Capture at speed with scan_en switching is not supported.
 - The top's abstract has not been through the command's macro check, because
@@ -123,11 +146,11 @@ first (`ln -s /var/cache/sce-build build`).
 | `make route-figures` | the pictures in `doc/figures/` |
 
 The whole sign-off is split at the revision: `make signoff-clean` runs the A0
-part (220 min in run record 033) and `make signoff-b0-clean` continues from its
-build (217 min in run record 033, on a machine with 15 cores and 47 GB). A
-release run
-(`SIGNOFF_FLAGS=--release`) leaves out `--record`, which the command refuses
-beside `--release`; the figures are recorded in a run of their own.
+part (173 min in run record 034, on a machine with 15 cores and 47 GB) and
+`make signoff-b0-clean` continues from its build (217 min in run record 033). A
+release run (`SIGNOFF_FLAGS=--release`) leaves out `--record`, which the command
+refuses beside `--release`, so the figures are recorded in a run of their own
+first.
 
 ## Repository
 
