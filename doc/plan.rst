@@ -248,6 +248,10 @@ run (func when none is given).
   are the specification's (ingest 500 ps, egress 400 ps with 5 fF, sideband and
   rst_n 450 ps, the rest 500 ps; 4 ns in shift), counted from the mean clock
   arrival. A partition port gets half the period outside, 500 ps.
+- The layout repairs hold to 25 ps at every level, after the clock tree and at
+  global route, because routing, sign-off's extraction and flat timing all read
+  hold lower than the repair's estimates. About half of it is left after
+  routing (12 to 22 ps at sign-off, run record 034).
 - Partition inputs other than scan_in have a 10 ps minimum delay. Every such
   input is driven by a flop in the top or in the other partition, and the
   fastest one (SDFHx1_ASAP7_75t_SL at FF) takes 21.8 ps from its clock after the
