@@ -233,6 +233,12 @@ byte as the clean run's), the B0 checks that do not need a whole run gave:
      - every corner and mode within 2 ps
    * - B0 scan shift and reset checks
      - all 4 chains shift, all 43 control outputs known
+   * - B0 merge unit, design, bench, coverage and mutants
+     - PASS, 100% / 100%, 26 of 30 / 18 of 20 (survivors 15, 16, 19 and 21;
+       94 and 102)
+   * - B0 top, design, bench, coverage and mutants
+     - PASS, 99.6% / 99.3%, 26 of 30 / 18 of 20 (survivors 3, 20, 25 and 31;
+       92 and 95)
 
 The whole runs of the B0 merge unit and the B0 top were not run in this
 session: the B0 merge unit's run takes about 165 min alone on the machine, and

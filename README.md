@@ -34,8 +34,8 @@ IR rest on estimated activity, so those are estimates.
 | cells, placed and routed | chip about 113,000 placed | slice 15,027 / 18,523, merge 56,608 / 65,810, top 17,509 / 29,246; chip 134,225 placed, 169,148 routed (114,038 synthesized); B0 chip 169,248 routed; 113,787 in the top's levels check | `make cell-counts`, run record 034, 7555dff |
 | die at RTL freeze | slice 10,088.2, merge 23,170.4, top 92,768.5 um2 | 10,088, 23,170, 92,768 um2 | goals checks, run record 034, 7555dff |
 | SLVT share, routed | at most 35% | slice 0.8%, merge 3.9%, top's own cells 4.9%, chip 2.7% | `make cell-counts`, run record 034, 7555dff |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 29/17, merge 27/18, top 26/19 | A0 whole runs, run record 034, 7555dff; B0 not run at this commit |
-| coverage, lines and branches | 90% | slice 99.2/97.4%, merge 100/100%, top 99.6/99.3% | A0 whole runs, run record 034, 7555dff; B0 not run at this commit |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 29/17, merge 27/18, top 26/19; B0 merge 26/18, B0 top 26/18 | A0 whole runs; B0 runs of the command's design, bench, coverage and mutants checks alone; run record 034, 7555dff |
+| coverage, lines and branches | 90% | slice 99.2/97.4%, merge 100/100%, top 99.6/99.3%; B0 merge 100/100%, B0 top 99.6/99.3% | A0 whole runs; B0 runs of the function checks alone; run record 034, 7555dff |
 | B0 ECO cells added or moved | at most 250 | 152 added, none moved | the ECO's count, frozen and goals checks, run record 034, 7555dff |
 
 ## Status
@@ -50,8 +50,9 @@ self-test, as did the B0 ECO with its scan shift and reset checks.
 B0 has not had its whole runs at this commit. On the same build its ECO added
 152 cells and moved none, the command's frozen, equiv, placement, goals, slack
 and electrical checks passed on the B0 merge unit and its slack and electrical
-checks on the B0 top, and the B0 scan shift, reset, flat timing and
-model-against-flat checks passed. The whole runs of the B0 merge unit (about
+checks on the B0 top, the design, bench, coverage and mutants checks on both,
+and the B0 scan shift, reset, flat timing and model-against-flat checks
+passed. The whole runs of the B0 merge unit (about
 165 min, alone on the machine) and of the B0 top (about 55 min) are still to
 run, with `make signoff-b0-clean` in the A0 run's clone, or on a new machine
 with `make signoff-sce_slice signoff-b0` in a fresh clone of 7555dff.
