@@ -96,8 +96,8 @@ history is in `runs/`.
   near each port would need a new floorplan.
 - The merge unit's rtl check needs about 42 GB, because its RTL reader maps the
   compactors' 32-bit modulo operators as full dividers (run record 030). The
-  rewrite with narrow operands is left for a later release, since the RTL is
-  frozen for 1.0. Until then the merge unit's whole runs need 60 GB of memory
+  rewrite with narrow operands has not been made, because the change since
+  release 1.0 was held to the ingest fix. Until then the merge unit's whole runs need 60 GB of memory
   and swap, which `make signoff` provides as root (it adds a swap file) or
   asks for. In the release the B0 merge unit peaked at 61.2 GB (47.1 GB
   memory, 14.1 GB of the 15 GB swap file; run record 033), so the margin on a
@@ -118,10 +118,11 @@ history is in `runs/`.
 - The top's abstract has not been through the command's macro check, because
   no level of this project places it as a macro.
 - The merge unit's assertions arm on any reset pulse. This has not been seen to
-  fail, and it was left under the freeze.
+  fail, and it has not been changed.
 - Eleven surviving mutants stand on the project's own proofs
-  (`make mutant-proofs`, run records 022, 025, 026), which model one reset at
-  the start. A reset in the middle of a pass is not covered. Three extra
+  (`make mutant-proofs`, run records 022, 025, 026, not run again at 7555dff),
+  which model one reset at the start. The survivors at 7555dff are the same
+  mutants as in those records. A reset in the middle of a pass is not covered. Three extra
   benches, which the command does not count at a release, catch slice 0, top
   20 and 25 and B0 merge 21 (run records 023 and 028).
 
