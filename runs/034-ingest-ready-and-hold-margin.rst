@@ -99,7 +99,7 @@ B0 ECO
 
 On the new A0 merge unit the ECO's last setup repair, on the extracted wires,
 also resized two cells to keep hold, whose pins then moved, and extraction
-stopped on an open net (RCX-0577). The threshold swaps now run in an
+stopped on an open net. The threshold swaps now run in an
 incremental global-route session, and the nets that lose their wires there are
 routed again: 112 nets in this layout. The ECO then added 152 cells and moved
 none, with no routing violation, and the command's frozen, equiv, placement and
