@@ -216,34 +216,72 @@ B0
 
 On the build folder of the trials, which held the same layout (the routed
 netlists of every level, the B0 merge unit's included, are the same byte for
-byte as the clean run's), the B0 checks that do not need a whole run gave:
+byte as the clean run's), the B0 checks that do not need a whole run were run
+first, and gave the figures that the whole runs below gave again: B0 merge
+unit +24.8 / +16.2 ps, B0 top +73.0 / +22.3 ps, flat timing +9.1 ps at SS and
++14.1 ps at FF.
+
+B0 whole runs
+-------------
+
+``make signoff-b0-clean`` then ran in the A0 part's clone and build folder at
+7555dff, alone on the machine: the command's whole run of the B0 merge unit
+and of the B0 top with ``--record``, and B0's scan shift, reset, flat timing
+and model-against-flat checks. Nothing was rebuilt before the runs. Log
+make-20261225-172727.log in the clone's folder, 144 min in all.
 
 .. list-table::
    :header-rows: 1
 
-   * - check
+   * - step
+     - start
+     - time
      - result
-   * - B0 merge unit, slack and electrical
-     - PASS, setup +24.8 ps, hold +16.2 ps
-   * - B0 top, slack and electrical
-     - PASS, setup +73.0 ps, hold +22.3 ps
-   * - ``make flat-timing-b0``
-     - setup +9.1 ps at SS, hold +14.1 ps at FF
-   * - ``make handoff-compare-b0``
-     - every corner and mode within 2 ps
-   * - B0 scan shift and reset checks
-     - all 4 chains shift, all 43 control outputs known
-   * - B0 merge unit, design, bench, coverage and mutants
-     - PASS, 100% / 100%, 26 of 30 / 18 of 20 (survivors 15, 16, 19 and 21;
-       94 and 102)
-   * - B0 top, design, bench, coverage and mutants
-     - PASS, 99.6% / 99.3%, 26 of 30 / 18 of 20 (survivors 3, 20, 25 and 31;
-       92 and 95)
+     - memory peak
+   * - sce_merge_b0, three cores
+     - 17:27:27
+     - 112 min 5 s
+     - SIGNOFF PASS, 29 passed; frozen, equiv and goals among them
+     - 50.6 GB (46.6 GB memory, 4.0 GB swap)
+   * - ``make handoff-b0``, then sce_top_b0
+     - 19:19:32
+     - 31 min 7 s
+     - SIGNOFF PASS, 30 passed, rebuilt 5 of 5, levels 2 of 2 (114,709 cells)
+     - 22.5 GB
+   * - B0 scan shift, reset, flat timing and model against flat
+     - 19:50:39
+     - 1 min 6 s
+     - all 4 chains shift, all 43 control outputs known; flat timing passed;
+       every corner and mode within 0.86 ps
+     - -
 
-The whole runs of the B0 merge unit and the B0 top were not run in this
-session: the B0 merge unit's run takes about 165 min alone on the machine, and
-it did not fit after the A0 part. They are the next step, in the A0 part's
-clone at 7555dff.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS
+     - hold FF
+     - mutants, all / control
+     - lines / branches
+     - IR drop
+   * - sce_merge_b0
+     - +24.8 ps
+     - +16.2 ps
+     - 26 of 30 / 18 of 20
+     - 100% / 100%
+     - 0.131%
+   * - sce_top_b0
+     - +73.0 ps
+     - +22.3 ps
+     - 26 of 30 / 18 of 20
+     - 99.6% / 99.3%
+     - 1.01%
+
+The survivors are merge unit 15, 16, 19 and 21 (all), 94 and 102 (control),
+and top 3, 20, 25 and 31 (all), 92 and 95 (control). The record check wrote the
+B0 figures to runs/signoff.csv and compared none. Flat timing read +9.1 ps of
+setup at SS in func and +14.1 ps of hold at FF. The hand-off views that this
+run built are the same byte for byte as the committed ones.
 
 ``make scan-en-timing`` still fails as it must: setup +2,905.1 ps at SS, and
 hold misses by 14.7 ps and 14.1 ps at two slice 1 scan enables at FF.

@@ -668,14 +668,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - chip 113,878 (A0), 114,800 (B0) (levels checks)
      - 033-release-1.0
-   * - ingest ready fixed, hold repaired to 25 ps, top without full adders: A0 whole runs from a fresh clone at 7555dff, SIGNOFF PASS at every A0 level; B0 by its slack checks only
+   * - ingest ready fixed, hold repaired to 25 ps, top without full adders: whole runs at 7555dff, A0 part from a fresh clone, B0 part in its build folder; SIGNOFF PASS at every level of both revisions
      - all
      - sign-off
-     - slice +83.0, merge +48.0, top +73.0, B0 merge +24.8
+     - slice +83.0, merge +48.0, top +73.0, B0 merge +24.8, B0 top +73.0
      - -
-     - slice +12.0, merge +16.3, top +22.3, B0 merge +16.2
+     - slice +12.0, merge +16.3, top +22.3, B0 merge +16.2, B0 top +22.3
      - -
      - 0
      - -
-     - chip 113,787 (levels check), 169,148 routed (cell counts)
+     - chip 113,787 (A0), 114,709 (B0) (levels checks), 169,148 routed (cell counts)
      - 034-ingest-ready-and-hold-margin

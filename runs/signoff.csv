@@ -19,19 +19,19 @@ sce_merge_b0,bench_filter_cycles,85
 sce_merge_b0,bench_lanes,8
 sce_merge_b0,bench_project_cycles,272
 sce_merge_b0,bench_twocol_cycles,148
-sce_merge_b0,cell_area_um2,8507.6
+sce_merge_b0,cell_area_um2,8859.04
 sce_merge_b0,core_area_um2,22499.4
 sce_merge_b0,die_area_um2,23170.3
-sce_merge_b0,eco_cells,141
+sce_merge_b0,eco_cells,152
 sce_merge_b0,excepted_endpoints,0
 sce_merge_b0,exceptions,1
-sce_merge_b0,hold_slack_ns,0.000159
+sce_merge_b0,hold_slack_ns,0.016236
 sce_merge_b0,period_ns,1
-sce_merge_b0,power_mw,46.6497
-sce_merge_b0,setup_slack_ns,0.023203
+sce_merge_b0,power_mw,46.6581
+sce_merge_b0,setup_slack_ns,0.024791
 sce_merge_b0,synth_cells,51550
 sce_merge_b0,timed_endpoints,36760
-sce_merge_b0,wire_length_um,491143
+sce_merge_b0,wire_length_um,495876
 sce_slice,bench_filter_cycles,85
 sce_slice,bench_lanes,8
 sce_slice,bench_project_cycles,272
@@ -70,17 +70,17 @@ sce_top_b0,bench_filter_cycles,85
 sce_top_b0,bench_lanes,8
 sce_top_b0,bench_project_cycles,272
 sce_top_b0,bench_twocol_cycles,148
-sce_top_b0,cell_area_um2,3535.37
+sce_top_b0,cell_area_um2,3667.44
 sce_top_b0,core_area_um2,91426.9
 sce_top_b0,die_area_um2,92768.5
 sce_top_b0,excepted_endpoints,0
 sce_top_b0,exceptions,1
 sce_top_b0,filter_pass_latency_cycles,21
-sce_top_b0,hold_slack_ns,0.010793
+sce_top_b0,hold_slack_ns,0.022341
 sce_top_b0,period_ns,1
-sce_top_b0,power_mw,207.759
+sce_top_b0,power_mw,207.9
 sce_top_b0,project_pass_latency_cycles,16
-sce_top_b0,setup_slack_ns,0.079968
-sce_top_b0,synth_cells,10819
+sce_top_b0,setup_slack_ns,0.072999
+sce_top_b0,synth_cells,10728
 sce_top_b0,timed_endpoints,19390
-sce_top_b0,wire_length_um,563011
+sce_top_b0,wire_length_um,568714

@@ -25,54 +25,45 @@ IR rest on estimated activity, so those are estimates.
 |---|---|---|---|
 | filter pass, one column, fully active | 512/8 + 24 = 88 cycles | 85 | top bench, run record 034, 7555dff |
 | projection pass, fully active | 256 + 24 = 280 cycles | 272 | top bench, run record 034, 7555dff |
-| clock | 1.0 GHz at SS, func and shift | met at every level of A0 and B0 | A0 whole runs and B0 slack checks, run record 034, 7555dff |
-| setup slack | not negative | slice +83.0 ps, merge +48.0 ps, top +73.0 ps; B0 merge +24.8 ps, B0 top +73.0 ps | A0 whole runs and B0 slack checks, run record 034, 7555dff |
-| hold slack | not negative | slice +12.0 ps, merge +16.3 ps, top +22.3 ps; B0 merge +16.2 ps, B0 top +22.3 ps | A0 whole runs and B0 slack checks, run record 034, 7555dff |
+| clock | 1.0 GHz at SS, func and shift | met at every level of A0 and B0 | whole runs of A0 and B0, run record 034, 7555dff |
+| setup slack | not negative | slice +83.0 ps, merge +48.0 ps, top +73.0 ps; B0 merge +24.8 ps, B0 top +73.0 ps | whole runs of A0 and B0, run record 034, 7555dff |
+| hold slack | not negative | slice +12.0 ps, merge +16.3 ps, top +22.3 ps; B0 merge +16.2 ps, B0 top +22.3 ps | whole runs of A0 and B0, run record 034, 7555dff |
 | flat timing, every register | met at SS and FF | setup +38.2 ps (SS func), hold +14.1 ps (FF); B0 setup +9.1 ps, hold +14.1 ps | `make flat-timing`, `make flat-timing-b0`, run record 034, 7555dff |
-| static IR, sign-off ir check | top 2.5%, partition 0.5% | top 1.01%, slice 0.077%, merge 0.131% (estimates) | A0 whole runs, run record 034, 7555dff; B0 not run at this commit |
+| static IR, sign-off ir check | top 2.5%, partition 0.5% | top 1.01%, slice 0.077%, merge 0.131%; B0 merge 0.131%, B0 top 1.01% (estimates) | whole runs of A0 and B0, run record 034, 7555dff |
 | cells, synthesis | slice 26,400, merge 102,000, top 18,000 | 13,179, 50,594, 10,728 | `make cell-counts`, run record 034, 7555dff |
-| cells, placed and routed | chip about 113,000 placed | slice 15,027 / 18,523, merge 56,608 / 65,810, top 17,509 / 29,246; chip 134,225 placed, 169,148 routed (114,038 synthesized); B0 chip 169,248 routed; 113,787 in the top's levels check | `make cell-counts`, run record 034, 7555dff |
+| cells, placed and routed | chip about 113,000 placed | slice 15,027 / 18,523, merge 56,608 / 65,810, top 17,509 / 29,246; chip 134,225 placed, 169,148 routed (114,038 synthesized); B0 chip 169,248 routed; 113,787 in the top's levels check, 114,709 in the B0 top's | `make cell-counts`, run record 034, 7555dff |
 | die at RTL freeze | slice 10,088.2, merge 23,170.4, top 92,768.5 um2 | 10,088, 23,170, 92,768 um2 | goals checks, run record 034, 7555dff |
 | SLVT share, routed | at most 35% | slice 0.8%, merge 3.9%, top's own cells 4.9%, chip 2.7% | `make cell-counts`, run record 034, 7555dff |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 29/17, merge 27/18, top 26/19; B0 merge 26/18, B0 top 26/18 | A0 whole runs; B0 runs of the command's design, bench, coverage and mutants checks alone; run record 034, 7555dff |
-| coverage, lines and branches | 90% | slice 99.2/97.4%, merge 100/100%, top 99.6/99.3%; B0 merge 100/100%, B0 top 99.6/99.3% | A0 whole runs; B0 runs of the function checks alone; run record 034, 7555dff |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 29/17, merge 27/18, top 26/19; B0 merge 26/18, B0 top 26/18 | whole runs of A0 and B0, run record 034, 7555dff |
+| coverage, lines and branches | 90% | slice 99.2/97.4%, merge 100/100%, top 99.6/99.3%; B0 merge 100/100%, B0 top 99.6/99.3% | whole runs of A0 and B0, run record 034, 7555dff |
 | B0 ECO cells added or moved | at most 250 | 152 added, none moved | the ECO's count, frozen and goals checks, run record 034, 7555dff |
 
 ## Status
 
 The layout of commit 7555dff (run record 034) fixes the top's ingest ready
 after an accepted batch's last load beat, repairs hold to 25 ps at every level
-and builds the top's own logic without full adders. Its A0 levels ended with
-SIGNOFF PASS in the whole runs of `make signoff-clean`, from a fresh clone with
-an empty build folder, and every own check of `make signoff` passed with its
-self-test, as did the B0 ECO with its scan shift and reset checks.
-
-B0 has not had its whole runs at this commit. On the same build its ECO added
-152 cells and moved none, the command's frozen, equiv, placement, goals, slack
-and electrical checks passed on the B0 merge unit and its slack and electrical
-checks on the B0 top, the design, bench, coverage and mutants checks on both,
-and the B0 scan shift, reset, flat timing and model-against-flat checks
-passed. The whole runs of the B0 merge unit (about
-165 min, alone on the machine) and of the B0 top (about 55 min) are still to
-run, with `make signoff-b0-clean` in the A0 run's clone, or on a new machine
-with `make signoff-sce_slice signoff-b0` in a fresh clone of 7555dff.
+and builds the top's own logic without full adders. Every level of A0 and B0
+ended with SIGNOFF PASS in the command's whole runs: the A0 levels in `make
+signoff-clean`, from a fresh clone with an empty build folder, and the B0 merge
+unit and B0 top in `make signoff-b0-clean` in the same clone and build folder.
+Every own check of `make signoff` and `make signoff-b0` passed, every
+self-test of `make signoff` failed as it must, and the B0 ECO added 152 cells
+and moved none.
 
 | level | A0 at 7555dff | B0 at 7555dff |
 |---|---|---|
 | sce_slice | SIGNOFF PASS, whole run | the A0 slice |
-| sce_merge | SIGNOFF PASS, whole run | whole run not yet run (slack check passed) |
-| sce_top | SIGNOFF PASS, whole run; rebuilt 5 of 5, levels 2 of 2 | whole run not yet run (slack check passed) |
+| sce_merge | SIGNOFF PASS, whole run | SIGNOFF PASS, whole run; frozen, equiv and goals passed |
+| sce_top | SIGNOFF PASS, whole run; rebuilt 5 of 5, levels 2 of 2 | SIGNOFF PASS, whole run; rebuilt 5 of 5, levels 2 of 2 |
 
 Release 1.0 (commit b5dd790, run record 033) was signed off at every level of
 A0 and B0 under the command's release bars, but it has the ingest fault and a
 hold margin of 0.025 ps. No release has been cut from the current layout.
-`signoff/pending` is empty. Short excerpts of the A0 whole runs at 7555dff,
-and of release 1.0's B0 whole runs, are in `signoff/reports/`, and the run
-history is in `runs/`.
+`signoff/pending` is empty. Short excerpts of the whole runs at 7555dff are in
+`signoff/reports/`, and the run history is in `runs/`.
 
 ## Open
 
-- The whole runs of the B0 merge unit and the B0 top at 7555dff (see Status).
 - Hold is repaired to 25 ps, but routing and sign-off's extraction take part of
   it. Sign-off reads slice +12.0 ps, merge +16.3 ps and top +22.3 ps (B0 merge
   +16.2 ps), and flat timing +14.1 ps, so the guard band left after routing is
@@ -101,8 +92,9 @@ history is in `runs/`.
   and swap, which `make signoff` provides as root (it adds a swap file) or
   asks for. In the release the B0 merge unit peaked at 61.2 GB (47.1 GB
   memory, 14.1 GB of the 15 GB swap file; run record 033), so the margin on a
-  47 GB machine is under a gigabyte. The A0 merge unit's whole run of run
-  record 034 peaked at 51.4 GB (46.5 GB memory, 4.9 GB swap).
+  47 GB machine is under a gigabyte. In run record 034 the A0 merge unit's
+  whole run peaked at 51.4 GB (46.5 GB memory, 4.9 GB swap) and the B0 merge
+  unit's at 50.6 GB (46.6 GB memory, 4.0 GB swap).
 - The chip has 134,225 placed cells against the specification's figure of
   about 113,000, whose synthesized count (114,038) it matches. The difference
   is mostly buffers from the timing repair during placement (16,043 more than
@@ -149,7 +141,7 @@ first (`ln -s /var/cache/sce-build build`).
 
 The whole sign-off is split at the revision: `make signoff-clean` runs the A0
 part (173 min in run record 034, on a machine with 15 cores and 47 GB) and
-`make signoff-b0-clean` continues from its build (217 min in run record 033). A
+`make signoff-b0-clean` continues from its build (144 min in run record 034). A
 release run (`SIGNOFF_FLAGS=--release`) leaves out `--record`, which the command
 refuses beside `--release`, so the figures are recorded in a run of their own
 first.
