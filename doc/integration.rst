@@ -11,7 +11,7 @@ at the ports is specified in the interface note (*Ecossaise-SCE interface*) and
 the design behind it in the implementation plan.
 
 Positions and layers below hold for the routed layout of commit 7555dff, whose
-A0 levels passed their whole sign-off runs in run record 034. Outline, pins and
+levels of A0 and B0 passed their whole sign-off runs in run record 034. Outline, pins and
 grid are the same as in release 1.0 (commit b5dd790, run record 033). Timing
 figures name their run. The port margins below were measured on the release
 layout (run record 027) and have not been measured again on the current one,
@@ -283,9 +283,8 @@ The early figures are static drops on the first floorplans at TT, the top's from
 run record 005 and the partitions' from run record 012. The sign-off figures
 are the ir checks of the A0 whole runs (run record 034), at each run's
 estimated power, and the block's row adds the top's drop to the merge unit's.
-B0's ir checks have not been run on the current layout. On the release layout
-the B0 merge unit gave 0.110% / 0.131% and the B0 top the same as A0 (run
-record 029).
+In B0's whole runs (run record 034) the B0 merge unit gave 0.125% / 0.131% and
+the B0 top the same as A0.
 
 The top's whole run estimates 207.8 mW for the whole block, counting each
 slice at 34.89 mW and the merge unit at 46.59 mW from their own runs (run
@@ -422,7 +421,7 @@ outline, pins, grid, keep-out    as above                  the same
 sce_top.lef                      from the A0 top's layout  from the same layout
 sce_top.gds                      A0 merge unit             differs inside the merge unit alone
 chain 19                         2,146 flops               2,148 flops
-top's run, setup SS / hold FF    +73.0 / +22.3 ps (034)    +73.0 / +22.3 ps (034, slack check)
+top's run, setup SS / hold FF    +73.0 / +22.3 ps (034)    +73.0 / +22.3 ps (034)            
 mean clock arrival at SS         425.2 ps (034)            the same
 flat, setup SS / hold FF         +38.2 / +14.1 ps (034)    +9.1 / +14.1 ps (034)
 ===============================  ========================  ======================================
@@ -441,21 +440,21 @@ of the top's clock pin, where the abstract carries one.
 Open items
 ----------
 
-- B0's setup margin is about half of A0's: +23.2 ps in the merge unit's own run
-  against +45.1 ps, and +9.7 ps in flat timing at SS against +37.4 ps. The
-  worst path stays inside the merge unit, through the B0 arbiter's grant
-  (run record 024).
-- Hold is thin where a partition's scan_in pin feeds the first flop of a chain:
-  +0.33 ps at the merge unit (+0.16 ps in B0) and +3.8 ps at the slice, against
-  the partitions' own port budgets. At the chip these pins are driven straight
-  from the top's scan_in ports, where flat timing at FF gives +15.5 ps (merge
-  unit, scan_in[17]) and +15.8 ps (slice 1, scan_in[7]) in run record 029.
+- B0's setup margin is about half of A0's: +24.8 ps in the merge unit's own run
+  against +48.0 ps, and +9.1 ps in flat timing at SS against +38.2 ps (run
+  record 034). The worst path stays inside the merge unit, through the B0
+  arbiter's grant.
+- Hold is repaired to 25 ps at every level, but after routing sign-off reads
+  +12.0 ps at the slice (into a bank's write data), +16.3 ps at the merge unit
+  (+16.2 ps in B0, at a scan input inside it and at its scan_in[1] chain head)
+  and +22.3 ps at the top, and flat timing at FF +14.1 ps at the slices' bank
+  inputs (run record 034).
 - Some of the merge unit's pout output buffers stand about 150 um from their
   ports. Two pout ports read 0.332 and 0.384 ns of slew into the unit's own
   10 fF port load, which no limit covers (run record 020). At the top every
   pin is within its limit, so nothing reaches the chip's ports.
 - sign-off times no path from scan_en. The project's own flat run (``make
-  scan-en-timing``) misses hold by 17.4 ps at two slice 1 flops against a 0 ps
+  scan-en-timing``) misses hold by 14.7 ps at two slice 1 flops against a 0 ps
   minimum budget, so the chip must change scan_en at least 20 ps after the
   clock (see `Scan`_).
 - The sign-off IR figures assume an ideal supply on every M9 strap (see
