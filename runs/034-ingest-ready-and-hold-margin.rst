@@ -283,6 +283,34 @@ B0 figures to runs/signoff.csv and compared none. Flat timing read +9.1 ps of
 setup at SS in func and +14.1 ps of hold at FF. The hand-off views that this
 run built are the same byte for byte as the committed ones.
 
+Mutant proofs
+-------------
+
+``make -j2 mutant-proofs b0-mutant-proofs`` ran in the same clone at 7555dff
+after the B0 whole runs and passed in 63 min. Every proof that stands for a
+survivor closed, and every change that must be found was found. The result
+lines of the log, with the two that ran on B0's copy of the RTL marked:
+
+::
+
+    queued_hold_1: proved equivalent
+    queued_hold_3: proved equivalent
+    queued_hold_4: proved equivalent
+    write_reset: proved equal at every output but pout_data, and at the bank pins but in the cycle after a reset edge
+    credit_hold: differs (Output 0 of miter "build/mutants/credit_hold/reduced" was asserted in frame 2.  Time =     0.02 sec)
+    write_reset_hit: differs (Output 0 of miter "build/mutants/write_reset_hit/reduced" was asserted in frame 3.  Time =     0.05 sec)
+    compactor: no empty lane is older than a lane with a head
+    order_3_4: order fails
+    slice0 prove: counterexample, expected a counterexample
+    slice0_gated prove: counterexample, expected a counterexample
+    slice90 prove: proved, expected none
+    slice103 prove: proved, expected none
+    slice96 prove: proved, expected none
+    top3 prove: proved, expected none
+    top92 prove: proved, expected none
+    write_reset (B0 copy): proved equal at every output but pout_data, and at the bank pins but in the cycle after a reset edge
+    write_reset_hit (B0 copy): differs (Output 0 of miter "build/mutants/write_reset_hit_b0/reduced" was asserted in frame 3.  Time =     0.05 sec)
+
 ``make scan-en-timing`` still fails as it must: setup +2,905.1 ps at SS, and
 hold misses by 14.7 ps and 14.1 ps at two slice 1 scan enables at FF.
 

@@ -111,12 +111,13 @@ hold margin of 0.025 ps. No release has been cut from the current layout.
   no level of this project places it as a macro.
 - The merge unit's assertions arm on any reset pulse. This has not been seen to
   fail, and it has not been changed.
-- Eleven surviving mutants stand on the project's own proofs
-  (`make mutant-proofs`, run records 022, 025, 026, not run again at 7555dff),
-  which model one reset at the start. The survivors at 7555dff are the same
-  mutants as in those records. A reset in the middle of a pass is not covered. Three extra
-  benches, which the command does not count at a release, catch slice 0, top
-  20 and 25 and B0 merge 21 (run records 023 and 028).
+- Eleven surviving mutants stand on the project's own proofs (`make
+  mutant-proofs b0-mutant-proofs`, run records 022, 025 and 026), which model
+  one reset at the start. At 7555dff they passed in 63 min with every change
+  that they must find found (run record 034), and the survivors are the same
+  mutants as in those records. A reset in the middle of a pass is not covered.
+  Three extra benches, which the command does not count at a release, catch
+  slice 0, top 20 and 25 and B0 merge 21 (run records 023 and 028).
 
 ## Building
 
