@@ -185,3 +185,5 @@ reroute), from a fresh clone with an empty HOME, `.ci/run` passed in 12 min,
 with layout trials beside it. At commit a4b95ac (the top without full adders
 and run record 034) it passed in 17 min 1 s, with the top's whole run of run
 record 034 beside it.
+At commit 2352d73 (the B0 whole runs and mutant proofs of run record 034 in
+the docs) it passed in 11 min 49 s, the same way, alone on the machine.
