@@ -11,6 +11,11 @@ module sce_tb;
   localparam int DONE_WINDOW = 2;        // cycles from the beat taken to sb_done or sb_irq
   localparam int ERROR_LIMIT = 10;
 
+  // The top holds a slice's clock enable for 16 cycles after its last load
+  // beat. A longer pause lets the slice's clock gate close, so the next beat is
+  // only written if the wake-up looked ahead to it.
+  localparam int SLICE_GAP = 40;         // idle cycles before a load beat at a slice change
+
   // PORTS
   logic         clk = 1'b1;
   logic         rst_n = 1'b0;
@@ -59,6 +64,7 @@ module sce_tb;
   int    gap_percent;                    // chance of idle cycles before an ingest beat
   int    ready_percent;                  // chance that egress_tready is high
   string revision = "A0";                // write-slot priority of the partial-output banks
+  bit    slice_gaps = 1'b0;              // SLICE_GAP before the beats on each side of a slice change
 
   typedef enum {RESET_NONE, RESET_PASS, RESET_LOAD, RESET_EGRESS} reset_kind_t;
   reset_kind_t reset_kind = RESET_NONE;
@@ -81,6 +87,7 @@ module sce_tb;
     int          check_end;              // beat whose taking raises sb_irq
   } batch_t;
   batch_t batches[$];
+  bit     slice_edge[];                  // by ingest beat, a load beat next to a slice change
 
   // RUN STATE
   int  cycle = 0;
@@ -372,6 +379,26 @@ module sce_tb;
     end
   endtask
 
+  // Load beat n goes to slice n[7:6], so the slice changes every SLICE_ROWS / 8
+  // beats of the load. A rejected batch has its 1,024 load beats too.
+  task automatic find_slice_edges();
+    int group_beats;
+    int first_load_beat;
+    int offset;
+
+    group_beats = SLICE_ROWS / 8;
+    slice_edge = new[ingest_beats.size()];
+    foreach (batches[index]) begin
+      first_load_beat = batches[index].last_load_beat - LOAD_BEATS + 1;
+      for (int beat = first_load_beat; beat <= batches[index].last_load_beat && beat < ingest_beats.size(); beat++) begin
+        offset = (beat - first_load_beat) % group_beats;
+        if (offset == 0 || offset == group_beats - 1) begin
+          slice_edge[beat] = 1'b1;
+        end
+      end
+    end
+  endtask
+
   // SETTINGS PER RUN
   task automatic choose_run();
     int pass_reach;
@@ -398,13 +425,19 @@ module sce_tb;
         gap_percent = 0;
         ready_percent = 100;
       end
-      "case", "skip": begin
+      "case": begin
+        gap_percent = 25;
+        ready_percent = 70;
+        slice_gaps = 1'b1;
+      end
+      "skip": begin
         gap_percent = 25;
         ready_percent = 70;
       end
       "reject", "nested": begin
         gap_percent = 25;
         ready_percent = 100;
+        slice_gaps = 1'b1;
       end
       "backpressure": begin
         gap_percent = 0;
@@ -417,10 +450,12 @@ module sce_tb;
       "overlap": begin
         gap_percent = 10;
         ready_percent = 50;
+        slice_gaps = 1'b1;
       end
       "reset_pass", "reset_load", "reset_egress": begin
         gap_percent = 20;
         ready_percent = 70;
+        slice_gaps = 1'b1;
       end
       default: abort($sformatf("unknown test %s", test_name));
     endcase
@@ -428,11 +463,13 @@ module sce_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("gaps=%d", gap_percent));
     void'($value$plusargs("ready=%d", ready_percent));
+    void'($value$plusargs("slice_gaps=%d", slice_gaps));
 
     read_beats({cases_dir, "/", case_name, ".in"}, 1'b0);
     read_beats({cases_dir, "/", case_name, ".exp"}, 1'b1);
     read_counts({cases_dir, "/", case_name, ".cnt"});
     find_batches();
+    find_slice_edges();
     read_pass_times({cases_dir, "/", case_name, ".pass"});
     read_rejections({cases_dir, "/", case_name, ".irq"});
     $display("test %s case %s seed %0d: %0d ingest beats in %0d batches, %0d egress beats, %0d irqs, %0d dones, %0d timed passes (%s)",
@@ -440,6 +477,9 @@ module sce_tb;
              expected_irqs, expected_dones, held_cycles.num(), revision);
     if (ingest_beats.size() == 0) begin
       abort("the case has no ingest beats");
+    end
+    if (slice_gaps) begin
+      $display("%0d idle cycles before the load beats on each side of a slice change", SLICE_GAP);
     end
 
     // figures from the first one-entry batches
@@ -803,6 +843,9 @@ module sce_tb;
     ingest_index++;
     ingest_offered = 1'b0;
     gap_left = draw(100) < gap_percent ? 1 + draw(3) : 0;
+    if (slice_gaps && ingest_index < ingest_beats.size() && slice_edge[ingest_index]) begin
+      gap_left = SLICE_GAP;
+    end
   endtask
 
   task automatic take_egress();

@@ -1,8 +1,8 @@
 --- a/tb/sce_tb.sv
 +++ b/tb/sce_tb.sv
-@@ -10,6 +10,11 @@
-   localparam int DONE_WINDOW = 2;        // cycles from the beat taken to sb_done or sb_irq
-   localparam int ERROR_LIMIT = 10;
+@@ -16,6 +16,11 @@
+   // only written if the wake-up looked ahead to it.
+   localparam int SLICE_GAP = 40;         // idle cycles before a load beat at a slice change
  
 +  // In the skew case slices 0 to 2 project only their bank-0 rows and slice 3 its first row and every
 +  // row of the other banks. Bank 0 takes one write a cycle only if slice 3 is served within the first
@@ -12,7 +12,7 @@
    // PORTS
    logic         clk = 1'b1;
    logic         rst_n = 1'b0;
-@@ -304,7 +309,7 @@
+@@ -421,7 +426,7 @@
      end
  
      case (test_name)
@@ -21,7 +21,7 @@
          gap_percent = 0;
          ready_percent = 100;
        end
-@@ -370,8 +375,13 @@
+@@ -502,8 +507,13 @@
      if (test_name == "twocol" && twocol_batch < 0) begin
        abort("twocol: the case has no one-entry batch");
      end
@@ -35,7 +35,7 @@
        project_batch = -1;
      end
      if (test_name != "twocol") begin
-@@ -738,9 +748,13 @@
+@@ -932,9 +942,13 @@
      if (filter_batch >= 0 && filter_cycles != SLICE_ROWS / LANES + FILTER_PASS_LATENCY) begin
        fail($sformatf("filter pass: %0d cycles, expected %0d", filter_cycles, SLICE_ROWS / LANES + FILTER_PASS_LATENCY));
      end
@@ -50,7 +50,7 @@
      if (twocol_batch >= 0 && twocol_cycles != 2 * SLICE_ROWS / BANKS + TWOCOL_PASS_LATENCY) begin
        fail($sformatf("two-column pass: %0d cycles, expected %0d", twocol_cycles, 2 * SLICE_ROWS / BANKS + TWOCOL_PASS_LATENCY));
      end
-@@ -752,6 +766,9 @@
+@@ -946,6 +960,9 @@
      if (test_name == "twocol") begin
        $display("FIGURE twocol_cycles %0d", twocol_cycles);
      end
