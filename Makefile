@@ -74,6 +74,21 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
 	    || (tail -3 $(BUILD_DIR)/proofs/$*_$(MUTANT_PROOF_MODE).log; exit 1)
 	@tail -1 $(BUILD_DIR)/proofs/$*_$(MUTANT_PROOF_MODE).log
 
+# FAULT TESTS
+# Faults that once passed every test, each applied to a copy of the checkout, where the top's bench must
+# fail. The check must itself fail on a patch that changes no logic.
+FAULTS := slice_wake_group
+
+.PHONY: fault-tests fault-tests-selftest
+fault-tests:
+	for fault in $(FAULTS); do tests/faults/run.sh tests/faults/$$fault.patch $(BUILD_DIR)/faults/$$fault || exit 1; done
+
+fault-tests-selftest:
+	@mkdir -p $(BUILD_DIR)/faults
+	tests/faults/run.sh tests/faults/no_fault.patch $(BUILD_DIR)/faults/no_fault > $(BUILD_DIR)/faults/no_fault.log 2>&1; \
+	    status=$$?; cat $(BUILD_DIR)/faults/no_fault.log; test $$status -eq 1 && grep -q 'not caught' $(BUILD_DIR)/faults/no_fault.log
+	@echo "fault tests: a patch that changes no logic fails the check, as it should"
+
 # EARLY CHECKS
 # Partitions on their placed layout, the top on its synthesized netlist.
 early: early-sce_slice early-sce_merge early-sce_top
@@ -96,7 +111,7 @@ ci-function:
 
 ci-layout: ci-slice-place ci-slice-equivalence ci-scan ci-floorplan early
 
-ci: model-check ci-function ci-layout
+ci: model-check ci-function ci-layout fault-tests fault-tests-selftest
 
 # The top is placed against views of the placed partitions, so that CI routes nothing.
 test:

@@ -130,12 +130,13 @@ first (`ln -s /var/cache/sce-build build`).
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: the reference model, the command's function checks at every level, the slice through placement with its equivalence and scan shift, the early checks and the floorplan checks (`.ci/run` calls it with a new empty build folder) |
+| `make test` | the CI checks: the reference model, the command's function checks at every level, the slice through placement with its equivalence and scan shift, the early checks, the floorplan checks and the fault tests (`.ci/run` calls it with a new empty build folder) |
 | `make signoff` | every level to GDS, the whole sign-off run of each A0 level, the project's own checks with their self-tests, and the B0 ECO |
 | `make signoff-b0` | the whole runs of the B0 merge unit and the B0 top, and B0's scan shift, reset and flat timing checks |
 | `make signoff-clean`, `make signoff-b0-clean CLEAN_RUN=...` | the same in a fresh clone of HEAD with a new empty build folder, the B0 part in the A0 part's folder |
 | `make handoff` | the top's views for A0 and B0 (`doc/integration.rst`) |
 | `make handoff-compare`, `make handoff-compare-selftest` | the top's models against flat timing at every port, and the same on a model without parasitics, which must fail |
+| `make fault-tests`, `make fault-tests-selftest` | each fault in `tests/faults/` that once passed every test, applied to a copy of the checkout, where the top's testbench must fail; the self-test's patch changes no logic and must fail the check |
 | `make scan-en-timing` | scan_en's own paths, timed flat at the shift clock (fails, see Open) |
 | `make cell-counts` | `runs/cell_counts.csv` |
 | `make route-figures` | the pictures in `doc/figures/` |
