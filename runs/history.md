@@ -187,3 +187,6 @@ and run record 034) it passed in 17 min 1 s, with the top's whole run of run
 record 034 beside it.
 At commit 2352d73 (the B0 whole runs and mutant proofs of run record 034 in
 the docs) it passed in 11 min 49 s, the same way, alone on the machine.
+At commit 4a21647 (the testbench's pauses at the slice changes and the fault
+tests) it passed in 14 min 42 s, the same way, with the first start of run
+record 035's A0 sign-off beside it.
