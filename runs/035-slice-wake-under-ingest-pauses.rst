@@ -118,3 +118,46 @@ those of run record 034: slice 29 of 30 and 17 of 20, merge unit 27 and 18, top
 top 28 of 30, as in run record 034. The pauses did not change how many of the
 command's mutants the twelve runs catch. Coverage is unchanged (slice 99.2% and 97.4%, merge
 unit 100% and 100%, top 99.6% and 99.3%).
+
+B0 whole runs
+-------------
+
+``make signoff-b0-clean`` then ran in the A0 part's clone and build folder at
+4a21647, alone on the machine, with nothing rebuilt. Log
+make-20261226-140234.log in the clone's folder, 108 min in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start
+     - time
+     - result
+     - memory peak
+   * - sce_merge_b0, three cores
+     - 14:02:35
+     - 81 min 55 s
+     - SIGNOFF PASS, 29 passed; frozen, equiv and goals among them
+     - 54.3 GB (47.2 GB memory, 7.1 GB swap)
+   * - ``make handoff-b0``, then sce_top_b0
+     - 15:24:30
+     - 25 min 29 s
+     - SIGNOFF PASS, 30 passed, rebuilt 5 of 5, levels 2 of 2 (114,709 cells)
+     - 23.1 GB
+   * - B0 scan shift, reset, flat timing and model against flat
+     - 15:49:59
+     - 44 s
+     - all 4 chains shift, all 43 control outputs known; flat timing passed;
+       every corner and mode within 0.86 ps
+     - -
+
+Again every figure is that of run record 034: B0 merge unit +24.8 ps of setup
+and +16.2 ps of hold, B0 top +73.0 and +22.3 ps, flat timing +9.1 ps at SS and
++14.1 ps at FF, IR 0.131% and 1.01% (estimates). By the twelve runs alone the
+B0 merge unit catches 26 of 30 and 18 of 20 mutants, and the B0 top 26 of 30
+and 18 of 20; coverage is 100% and 100% at the B0 merge unit and 99.6% and
+99.3% at the B0 top. The hand-off views that this run built are the same byte
+for byte as the committed ones, and runs/signoff.csv is unchanged.
+
+The B0 merge unit's whole run peaked 3.7 GB higher than in run record 034, and
+still within the 62 GB of memory and swap.

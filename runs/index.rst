@@ -679,3 +679,14 @@ the standard-cell area of the scan netlist that sized the floorplan; a dash is a
      - -
      - chip 113,787 (A0), 114,709 (B0) (levels checks), 169,148 routed (cell counts)
      - 034-ingest-ready-and-hold-margin
+   * - testbench pauses at the slice changes: whole runs at 4a21647, A0 part in a fresh clone, B0 part in its build folder; SIGNOFF PASS at every level of both revisions, figures as in 034
+     - all
+     - sign-off
+     - slice +83.0, merge +48.0, top +73.0, B0 merge +24.8, B0 top +73.0
+     - -
+     - slice +12.0, merge +16.3, top +22.3, B0 merge +16.2, B0 top +22.3
+     - -
+     - 0
+     - -
+     - chip 113,787 (A0), 114,709 (B0) (levels checks)
+     - 035-slice-wake-under-ingest-pauses

@@ -23,34 +23,36 @@ IR rest on estimated activity, so those are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| filter pass, one column, fully active | 512/8 + 24 = 88 cycles | 85 | top bench, run record 034, 7555dff |
-| projection pass, fully active | 256 + 24 = 280 cycles | 272 | top bench, run record 034, 7555dff |
-| clock | 1.0 GHz at SS, func and shift | met at every level of A0 and B0 | whole runs of A0 and B0, run record 034, 7555dff |
-| setup slack | not negative | slice +83.0 ps, merge +48.0 ps, top +73.0 ps; B0 merge +24.8 ps, B0 top +73.0 ps | whole runs of A0 and B0, run record 034, 7555dff |
-| hold slack | not negative | slice +12.0 ps, merge +16.3 ps, top +22.3 ps; B0 merge +16.2 ps, B0 top +22.3 ps | whole runs of A0 and B0, run record 034, 7555dff |
-| flat timing, every register | met at SS and FF | setup +38.2 ps (SS func), hold +14.1 ps (FF); B0 setup +9.1 ps, hold +14.1 ps | `make flat-timing`, `make flat-timing-b0`, run record 034, 7555dff |
-| static IR, sign-off ir check | top 2.5%, partition 0.5% | top 1.01%, slice 0.077%, merge 0.131%; B0 merge 0.131%, B0 top 1.01% (estimates) | whole runs of A0 and B0, run record 034, 7555dff |
+| filter pass, one column, fully active | 512/8 + 24 = 88 cycles | 85 | top bench, run record 035, 4a21647 |
+| projection pass, fully active | 256 + 24 = 280 cycles | 272 | top bench, run record 035, 4a21647 |
+| clock | 1.0 GHz at SS, func and shift | met at every level of A0 and B0 | whole runs of A0 and B0, run record 035, 4a21647 |
+| setup slack | not negative | slice +83.0 ps, merge +48.0 ps, top +73.0 ps; B0 merge +24.8 ps, B0 top +73.0 ps | whole runs of A0 and B0, run record 035, 4a21647 |
+| hold slack | not negative | slice +12.0 ps, merge +16.3 ps, top +22.3 ps; B0 merge +16.2 ps, B0 top +22.3 ps | whole runs of A0 and B0, run record 035, 4a21647 |
+| flat timing, every register | met at SS and FF | setup +38.2 ps (SS func), hold +14.1 ps (FF); B0 setup +9.1 ps, hold +14.1 ps | `make flat-timing`, `make flat-timing-b0`, run record 035, 4a21647 |
+| static IR, sign-off ir check | top 2.5%, partition 0.5% | top 1.01%, slice 0.077%, merge 0.131%; B0 merge 0.131%, B0 top 1.01% (estimates) | whole runs of A0 and B0, run record 035, 4a21647 |
 | cells, synthesis | slice 26,400, merge 102,000, top 18,000 | 13,179, 50,594, 10,728 | `make cell-counts`, run record 034, 7555dff |
 | cells, placed and routed | chip about 113,000 placed | slice 15,027 / 18,523, merge 56,608 / 65,810, top 17,509 / 29,246; chip 134,225 placed, 169,148 routed (114,038 synthesized); B0 chip 169,248 routed; 113,787 in the top's levels check, 114,709 in the B0 top's | `make cell-counts`, run record 034, 7555dff |
-| die at RTL freeze | slice 10,088.2, merge 23,170.4, top 92,768.5 um2 | 10,088, 23,170, 92,768 um2 | goals checks, run record 034, 7555dff |
+| die at RTL freeze | slice 10,088.2, merge 23,170.4, top 92,768.5 um2 | 10,088, 23,170, 92,768 um2 | goals checks, run record 035, 4a21647 |
 | SLVT share, routed | at most 35% | slice 0.8%, merge 3.9%, top's own cells 4.9%, chip 2.7% | `make cell-counts`, run record 034, 7555dff |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 29/17, merge 27/18, top 26/19; B0 merge 26/18, B0 top 26/18 | whole runs of A0 and B0, run record 034, 7555dff |
-| coverage, lines and branches | 90% | slice 99.2/97.4%, merge 100/100%, top 99.6/99.3%; B0 merge 100/100%, B0 top 99.6/99.3% | whole runs of A0 and B0, run record 034, 7555dff |
-| B0 ECO cells added or moved | at most 250 | 152 added, none moved | the ECO's count, frozen and goals checks, run record 034, 7555dff |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 29/17, merge 27/18, top 26/19; B0 merge 26/18, B0 top 26/18 | whole runs of A0 and B0, run record 035, 4a21647 |
+| coverage, lines and branches | 90% | slice 99.2/97.4%, merge 100/100%, top 99.6/99.3%; B0 merge 100/100%, B0 top 99.6/99.3% | whole runs of A0 and B0, run record 035, 4a21647 |
+| B0 ECO cells added or moved | at most 250 | 152 added, none moved | the ECO's count, frozen and goals checks, run record 035, 4a21647 |
 
 ## Status
 
-The layout of commit 7555dff (run record 034) fixes the top's ingest ready
-after an accepted batch's last load beat, repairs hold to 25 ps at every level
-and builds the top's own logic without full adders. Every level of A0 and B0
-ended with SIGNOFF PASS in the command's whole runs: the A0 levels in `make
-signoff-clean`, from a fresh clone with an empty build folder, and the B0 merge
-unit and B0 top in `make signoff-b0-clean` in the same clone and build folder.
-Every own check of `make signoff` and `make signoff-b0` passed, every
+The RTL and layout are those of commit 7555dff (run record 034), which fixed
+the top's ingest ready after an accepted batch's last load beat, repaired hold
+to 25 ps at every level and built the top's own logic without full adders.
+Commit 4a21647 adds pauses at the slice changes of the load to the testbench,
+which every level shares, and a fault test (run record 035). At 4a21647 every
+level of A0 and B0 ended with SIGNOFF PASS in the command's whole runs: the A0
+levels in `make signoff` in a fresh clone with an empty build folder, and the
+B0 merge unit and B0 top in `make signoff-b0-clean` in the same clone and build
+folder. Every own check of `make signoff` and `make signoff-b0` passed, every
 self-test of `make signoff` failed as it must, and the B0 ECO added 152 cells
-and moved none.
+and moved none. Every figure equals that of run record 034.
 
-| level | A0 at 7555dff | B0 at 7555dff |
+| level | A0 at 4a21647 | B0 at 4a21647 |
 |---|---|---|
 | sce_slice | SIGNOFF PASS, whole run | the A0 slice |
 | sce_merge | SIGNOFF PASS, whole run | SIGNOFF PASS, whole run; frozen, equiv and goals passed |
@@ -59,7 +61,7 @@ and moved none.
 Release 1.0 (commit b5dd790, run record 033) was signed off at every level of
 A0 and B0 under the command's release bars, but it has the ingest fault and a
 hold margin of 0.025 ps. No release has been cut from the current layout.
-`signoff/pending` is empty. Short excerpts of the whole runs at 7555dff are in
+`signoff/pending` is empty. Short excerpts of the whole runs at 4a21647 are in
 `signoff/reports/`, and the run history is in `runs/`.
 
 ## Open
@@ -82,6 +84,11 @@ hold margin of 0.025 ps. No release has been cut from the current layout.
   would pass. The testbench reports its verdict with `$display`, so the
   simulator's exit code is 0 on a failed run there. The sign-off command reads
   the verdict line.
+- The testbench's 40-cycle pauses at the slice changes of the load are sized
+  by hand from the 16-cycle hold of the top's slice clock enables, which is
+  local to the clock-enable unit. A hold above about 35 cycles would let the
+  wake-up fault of `tests/faults/` pass again, and `make fault-tests` would
+  then fail (run record 035).
 - Some of the merge unit's pout output buffers stand about 150 um from their
   ports on the south edge. Every pin meets its limit at the top, but a buffer
   near each port would need a new floorplan.
@@ -94,7 +101,8 @@ hold margin of 0.025 ps. No release has been cut from the current layout.
   memory, 14.1 GB of the 15 GB swap file; run record 033), so the margin on a
   47 GB machine is under a gigabyte. In run record 034 the A0 merge unit's
   whole run peaked at 51.4 GB (46.5 GB memory, 4.9 GB swap) and the B0 merge
-  unit's at 50.6 GB (46.6 GB memory, 4.0 GB swap).
+  unit's at 50.6 GB (46.6 GB memory, 4.0 GB swap), and in run record 035 at
+  51.0 GB and 54.3 GB (47.2 GB memory, 7.1 GB swap).
 - The chip has 134,225 placed cells against the specification's figure of
   about 113,000, whose synthesized count (114,038) it matches. The difference
   is mostly buffers from the timing repair during placement (16,043 more than
