@@ -190,3 +190,5 @@ the docs) it passed in 11 min 49 s, the same way, alone on the machine.
 At commit 4a21647 (the testbench's pauses at the slice changes and the fault
 tests) it passed in 14 min 42 s, the same way, with the first start of run
 record 035's A0 sign-off beside it.
+At commit c4272a4 (run record 035 and the README) it passed in 12 min 12 s,
+the same way, alone on the machine.
